@@ -31,7 +31,7 @@ TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/top_gpl_check.tcl \
   flow/scripts/top_place_scan_tree.tcl
 TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl \
   flow/scripts/clock_leaves.tcl
-TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_post.tcl
+TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_pre.tcl flow/scripts/top_grt_post.tcl
 
 # Restart each stage whose inputs' content changed
 # The checksums of each stage's inputs are kept in the results folder, and

@@ -71,6 +71,11 @@ export SCAN_CHAINS = clk_core scan_in[16] scan_out[16] clk_core scan_in[17] scan
 # placement, with the chains stitched by location after a first pass
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_gpl_check.tcl
+# At 0.40 the placer spread the top logic over the whole centre column
+# (top-grt-2), but placement then missed the clock by 241.3 ps, against
+# 17.8 ps at 0.55, and global route overflowed as much as at 0.55: the
+# overflow lay over the slices, where the router had taken more than half
+# of M6 out for the slices' M5 obstruction (slice_lef_strip.tcl).
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 

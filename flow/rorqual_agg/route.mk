@@ -13,13 +13,14 @@ export CTS_CLUSTER_DIAMETER = 50
 # Repair after the tree
 # The local trees are lengthened to the slices' own mean insertion, which
 # the slice's clock report gives, and the constraints are read again so
-# that the port budgets follow the tree. The slice's tree had a mean of
-# 200.5 ps at SS on global routes in slice-route-5
-# (build/agg_slice/reports/.../slice_clock_5_1_grt.txt).
+# that the port budgets follow the tree. The routed slice's tree has a mean
+# of 181.6 ps at SS on its extraction in slice-route-6
+# (build/agg_slice/reports/.../slice_clock_6_final.txt), and the top reads
+# the views of that routed slice.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export TOP_SDC = $(TOP_ROOT)/constraints/rorqual_agg_flow.sdc
-export TOP_SLICE_LATENCY ?= 200
+export TOP_SLICE_LATENCY ?= 182
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
@@ -38,3 +39,6 @@ export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 # repairs only setup on the routes' parasitics (top_grt_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
+
+# Global route capacity on M6 and M7 (top_grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl

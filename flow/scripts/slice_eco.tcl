@@ -1,12 +1,15 @@
 # Slice timing ECO on the routed database
 #
-# Reads the routed and filled slice (5_3_fillcell.odb), extracts it, and
-# repairs setup and then hold at both corners with the flow's margins, as
-# the tree stage does. Hold is not repaired before detailed routing (see
-# flow/scripts/slice_grt_post.tcl), so most of this is hold buffers. Only the new and resized cells are legalized, the nets whose
-# pins changed lose their wires and are routed again, and the fill is put
-# back. The result is written as 5_4_eco.odb and as 5_route.odb, which the
-# final stage reads.
+# Reads the routed and filled slice (5_3_fillcell.odb) with its extraction
+# from slice_extract.tcl, repairs slew and capacitance, then setup and hold
+# at both corners with the flow's margins, as the tree stage does. Hold is
+# not repaired before detailed routing (see flow/scripts/slice_grt_post.tcl).
+# Only the new and resized cells are legalized, the nets whose pins changed
+# lose their wires and are routed again, and the fill is put back. The
+# result is written as 5_4_eco.odb and as 5_route.odb, which the final
+# stage reads. The routes are extracted again only after the database is
+# written, because extraction rewrites the wires of the database it runs
+# on.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -21,11 +24,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract the routes and read them at each corner
-proc slice_eco_extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  write_spef $spef
+# Read an extraction at each corner
+proc slice_eco_read_spef {spef} {
+  if {![file exists $spef]} {
+    error "slice_eco: no extraction at $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -53,8 +56,7 @@ proc slice_eco_report {tag} {
 }
 
 file delete $report_file
-define_process_corner -ext_model_index 0 X
-slice_eco_extract before
+slice_eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 slice_eco_report "before the repair (routed, extracted)"
 
 # Note every placed cell, to find the new and resized ones afterwards
@@ -64,8 +66,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold
+# Slew and capacitance first: the scan enable's tree and the clock gates'
+# test enables broke the 320 ps slew limit at SS on 304 pins in
+# slice-route-6's sign-off run.
 remove_fillers
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -max_buffer_percent 40
 
 # Legalize only the new and resized cells, with the select padded
@@ -152,8 +158,15 @@ if {![design_is_routed]} {
   error "slice_eco: the design has unrouted nets after the ECO"
 }
 
-slice_eco_extract after
-slice_eco_report "after the repair (routed, extracted), $changed cells changed"
 orfs_write_db $eco_out
 file copy -force $eco_out $::env(RESULTS_DIR)/5_route.odb
 puts "slice_eco: wrote $eco_out and 5_route.odb"
+
+# Extract the written routes and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $spef
+slice_eco_read_spef $spef
+slice_eco_report "after the repair (routed, extracted), $changed cells changed"
+report_check_types -max_slew -max_capacitance -violators >> $report_file

@@ -1,7 +1,9 @@
 # Slice timing ECO by threshold voltage swaps on the routed database
 #
-# Reads the routed and filled slice (5_3_fillcell.odb), extracts it, and
-# swaps the cells of the failing setup paths at SS to their SLVT flavour.
+# Reads the routed and filled slice (5_3_fillcell.odb) with its extraction
+# from slice_extract.tcl, and swaps the cells of the failing setup paths at
+# SS to their SLVT flavour. It does not extract, because extraction
+# rewrites the wires of the database that this stage writes.
 # The ASAP7 flavours of a cell share width and pin shapes, which the script
 # checks for each swap, so no wire changes and no cell moves. The ECO that
 # inserts buffers (slice_eco.tcl) re-routed the whole slice in its detailed
@@ -21,10 +23,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if {![file exists $spef]} {
+  error "slice_eco_vt: no extraction at $spef, run slice_extract.tcl first"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

@@ -42,6 +42,38 @@ foreach slice $slices {
   incr index
 }
 
+# Block M5 over each slice below its LEF's M5 strip
+# The slice's LEF obstructs M5 only along its pins (slice_lef_strip.tcl),
+# because the global router takes a macro's obstruction out of the layer
+# above too. The rest of the slice's M5 is blocked here, as an obstruction
+# of the top's block, from the south edge of the slice's M4 obstruction to
+# the strip.
+set m4_obs {}
+set m5_obs {}
+foreach box [$master getObstructions] {
+  switch [[$box getTechLayer] getName] {
+    M4 { lappend m4_obs $box }
+    M5 { lappend m5_obs $box }
+  }
+}
+if {[llength $m4_obs] != 1 || [llength $m5_obs] != 1} {
+  error "top_floorplan: expected one M4 and one M5 obstruction in the slice's LEF"
+}
+set m4_box [lindex $m4_obs 0]
+set m5_box [lindex $m5_obs 0]
+if {[$m5_box yMin] <= [$m4_box yMin]} {
+  error "top_floorplan: the slice's M5 obstruction is not a strip along its pins"
+}
+set m5_layer [[ord::get_db_tech] findLayer M5]
+foreach slice $slices {
+  lassign [$slice getLocation] slice_x slice_y
+  odb::dbObstruction_create $block $m5_layer \
+    [expr {$slice_x + [$m4_box xMin]}] [expr {$slice_y + [$m4_box yMin]}] \
+    [expr {$slice_x + [$m4_box xMax]}] [expr {$slice_y + [$m5_box yMin]}]
+}
+puts [format "top_floorplan: M5 blocked over each slice from %.3f to %.3f um of its height" \
+  [expr {[$m4_box yMin] / double($dbu)}] [expr {[$m5_box yMin] / double($dbu)}]]
+
 # check that the row fits the core and the channels are at most 10 um wide
 set last [[lindex $slices end] getBBox]
 if {[$last xMax] > [$core xMax] || [$last yMax] > [$core yMax]} {
