@@ -254,3 +254,13 @@ Runs
      - not run
      - 93,933 cells after the tree
      - top_route.rst
+   * - top-grt-2
+     - rorqual_agg
+     - global route, stopped while removing overflow
+     - -241.3 ps after placement (ideal clocks), -16.5 ps after the tree
+     - -18.7 ns after placement, -0.32 ns after the tree
+     - -138.3 ps, -20.7 ns after 10,881 hold buffers (RSZ-0064)
+     - 9,533 after 15 extra passes, over u_slice_3 and u_slice_4
+     - not run
+     - 98,147 cells after the tree, 21.9% of the rows
+     - top_route.rst

@@ -576,3 +576,61 @@ coverage (lines 99.7%, branches 98.9%; one line and one case branch of
 reason, with routing, drc, lvs and electrical open. A run on two cores
 (``signoff run -j 2``, now in ``make signoff``) stayed under 20 GB, but had
 not ended after 31 minutes and was stopped to land this pass.
+
+Run slice-route-7
+-----------------
+
+Run slice-route-7 took slice-route-6's detailed route (``5_3_fillcell``)
+through a corrected ECO stage and the final stage again (commit 1387a64),
+and ran the sign-off command on it.
+
+Diagnosis. The router's checker (``drt::check_drc``), run by hand on the
+stage databases, found the same few markers on ``5_2_route.odb`` and
+``5_3_fillcell.odb`` but 25,975 on ``5_4_eco.odb``: 10,000 and more
+Rect_Only, 7,802 shorts, 4,502 Min_Area and 1,498 spacing markers. The
+ECO stage had read the filled route, run ``extract_parasitics`` to time
+it, swapped 56 cells and written the database out. The stored length of
+the database's wires was 4,101,286 before and 1,820,095 after extraction
+on the same database: extraction rewrites the wires it reads, and the
+stage wrote them out so. The thousands of routing and DRC markers and the
+M2 shape that KLayout's DEF reader lost in slice-route-6 all came from
+that. The sign-off command's help says the same (write the database
+before ``extract_parasitics``, which drops the router's patches). The
+same fault had sent the buffer ECO of slice-route-6 into a full re-route
+with 676,078 violations.
+
+Fix. ``flow/scripts/slice_extract.tcl`` extracts the filled route in a
+session of its own and writes ``5_4_eco_before.spef``; both ECO scripts
+read that SPEF and no longer extract the database that they write. The
+buffer ECO (``SLICE_ECO=buffers``) also repairs slew and load first. After
+the fix the database's wires keep their length (4,101,286 in
+``5_4_eco.odb`` and ``6_1_fill.odb``).
+
+Buffer ECO. The buffer ECO on the corrected stage inserted 62 buffers and
+resized 20 cells for 88 slew misses, met setup (+2.7 ps) and inserted 154
+hold buffers; it took the wires off 307 nets. Its detailed route started
+with 13,648 violations after the first pass and stood at 2,533 after the
+eighth, about 8 minutes a pass, so it was stopped, and the route was
+finished with the SLVT swaps instead.
+
+SLVT ECO and final stage. The swaps repeat slice-route-6's: 56 cells, setup
+from -35.9 ps to +2.3 ps at SS, hold +5.7 ps at FF, 28,002 cells, 45.5%
+utilization, 13.8% SLVT. The GDS stream had no path-joining warnings this
+time. The slice's views written from this final database are the same as
+slice-route-6's, Liberty and LEF alike, so the top's views did not change.
+
+Sign-off. ``signoff run -j 2 --record`` (58 minutes) passed 23 checks,
+lvs and drc among them: lvs failed only because their pending rows had
+nothing left under them, and drc likewise (the deck's 12,503 markers in
+the 14 rules that stock blocks break too are not judged). Open:
+
+- routing: one M3 spacing marker between VSS and ``net1928`` at 84.851
+  91.260 um, the one violation that the detailed route left.
+- electrical: slew over 320 ps on 304 pins at SS (worst 566 ps at
+  ``_22328_/C2``), 68 at TT and 52 at FF, among them the test enables of
+  bank 3's split clock gates. Slew and load are not repaired after the
+  tree's gates are split; the repair belongs in the tree stage, before the
+  route, since the ECO that repaired them on the route did not converge.
+
+The lvs and drc rows left ``signoff/pending``, and the run was repeated
+with the rows as they now stand.

@@ -192,3 +192,79 @@ crossbar, the gather and the eight slices across its width of 140 um. The
 placement was made without the placer's routability mode (top-place-7),
 so congestion was first judged here. No timing on global routes was
 reached.
+
+Run top-grt-2
+-------------
+
+Run top-grt-2 placed the top again at a placement density of 0.40 instead
+of 0.55, with the views of the routed slice (slice-route-6's ``6_final``,
+each corner in a session of its own), the local trees lengthened to the
+routed slice's mean insertion of 182 ps, and a global route with a tenth
+of M6 and M7 taken off instead of a quarter (``top_grt_pre.tcl``; commit
+1387a64 holds these settings with the later ones). It was stopped in the
+global route's extra passes.
+
+Why 0.40. The placement of top-place-8, binned in 20 by 10 um squares,
+had the top logic at 50 to 57% in the north half of the centre column and
+in the north band beside it, and below 5% in the column's south half. At
+0.40 the column filled from y 50 um up, at 37 to 42% in each bin.
+
+Placement. The spread cost timing: with ideal clocks it missed by 241.3 ps
+and 18.7 ns (top-place-8: 17.8 ps and 0.03 ns), on the lane queues'
+``requestable`` flops, whose entries now lay further from their allocator.
+The tree's repair brought setup to -16.5 ps and -0.32 ns.
+
+Tree. The trunk reached the slice pins at 624.5 ps at SS and the local
+trees were lengthened to 806.5 ps, but the centre tree spread from 758.3
+to 927.8 ps. Hold repair inserted 10,881 buffers in 32 minutes and stopped
+at -138.3 ps and -20.7 ns (RSZ-0064). The worst hold path shows the cause
+at FF: the launching register in the conflict unit sits on the centre
+tree, whose delay comes from buffers (482.3 ps at FF), and the capturing
+register in the gather on an outer tree, whose delay comes from the
+trunk's wires (682.7 ps at FF); the two are balanced at SS only. Of the
+739 endpoints still failing at FF with no margin, 545 are scan inputs,
+where the chains, stitched by location, cross from one local tree to
+another::
+
+   u_gather.g_slice[5].record_offered[4]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  663.5  525.2 -138.3 (VIOLATED)
+
+Global route. After five extra passes the overflow stood at 20,382 on
+more than 10,000 gcells, after ten at 16,268 and after fifteen at 9,533,
+no better than top-grt-1 (14,235 and 9,947). The overflowing gcells lay
+over u_slice_3 and u_slice_4 beside the centre column, from y 70 um up,
+and nearly all of them had a horizontal capacity of 3. Over a slice the
+top has only M6 for horizontal wires, and a gcell of 0.57 um holds nine
+M6 tracks. Global routes of the tree stage's database with no adjustment
+at all (``global_route -congestion_iterations 0 -verbose``, resource table
+only) showed where the other six went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M5 resources
+     - M6 resources
+   * - as built
+     - 2,742,294
+     - 3,514,625
+   * - without the M6 power straps
+     - 2,742,294
+     - 3,762,688
+   * - the slices removed
+     - 7,516,374
+     - 5,410,355
+   * - the slices' LEF without its M5 obstruction
+     - 5,102,700
+     - 5,410,355
+   * - that LEF, with M5 blocked over the slices by block obstructions
+     - 2,768,316
+     - 5,410,355
+
+The router takes more than half of M6 out over a macro that obstructs
+M5, and nothing when the same area of M5 is a block obstruction. The
+slice's LEF now keeps M5 obstructed only in a strip of 0.79 um along its
+pins (``flow/scripts/slice_lef_strip.tcl``, run by the abstract step), and
+the top's floorplan blocks M5 over the rest of each slice
+(``top_floorplan.tcl``). The placement density went back to 0.55, since
+0.40 cost 220 ps of setup and did not lower the overflow. The stopped
+run's logs are not kept in the repository.

@@ -12,3 +12,16 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 puts "top_grt_pre: layer adjustment 0.25 on M2 to M5, 0.10 on M6 and M7"
+
+# Overflow left to the detailed router
+# In top-grt-3 the overflow fell from 796 after five extra passes to 2
+# after thirty, one track over in each of two gcells of the north band,
+# and the stock flow then stopped (GRT-0116). The router now gets fifty
+# extra passes and hands what is left to the detailed router, whose own
+# check and the sign-off's routing check judge the result.
+set ::env(GLOBAL_ROUTE_ARGS) [string map {"-congestion_iterations 30" "-congestion_iterations 50"} \
+  $::env(GLOBAL_ROUTE_ARGS)]
+if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] < 0} {
+  append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
+}
+puts "top_grt_pre: global_route $::env(GLOBAL_ROUTE_ARGS)"
