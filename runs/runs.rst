@@ -264,3 +264,33 @@ Runs
      - not run
      - 98,147 cells after the tree, 21.9% of the rows
      - top_route.rst
+   * - slice-route-7
+     - agg_slice
+     - GDS and sign-off (SIGNOFF FAIL on mutants, killed for want of memory; open routing and electrical)
+     - +2.3 ps extracted at SS after the SLVT swaps
+     - 0
+     - +5.7 ps at FF extracted (+6.7 ps in sign-off)
+     - 0 (global route of slice-route-6)
+     - 1 in the detailed route and in sign-off's routing check; sign-off's drc passes
+     - 4,550.5 um2 of cells in sign-off, 45.5% beside the SRAMs
+     - slice_route.rst
+   * - top-grt-3
+     - rorqual_agg
+     - global route, stopped on GRT-0116
+     - 0.0 ps after placement (ideal clocks), +3.7 ps after the tree
+     - 0
+     - -52.8 ps, -5.7 ns after 11,965 hold buffers (RSZ-0064)
+     - 2 after 30 extra passes, in the north band
+     - not run
+     - 93,963 cells after the tree, 20.9% of the rows
+     - top_route.rst
+   * - top-grt-4
+     - rorqual_agg
+     - global route with the last overflow allowed
+     - -47.7 ps on the routes' parasitics after the setup repair
+     - -0.06 ns
+     - -128.8 ps, -44.1 ns
+     - 2, handed to the detailed router
+     - not run
+     - 93,990 cells, 20.9% of the rows
+     - top_route.rst

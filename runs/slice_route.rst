@@ -620,9 +620,9 @@ time. The slice's views written from this final database are the same as
 slice-route-6's, Liberty and LEF alike, so the top's views did not change.
 
 Sign-off. ``signoff run -j 2 --record`` (58 minutes) passed 23 checks,
-lvs and drc among them: lvs failed only because their pending rows had
-nothing left under them, and drc likewise (the deck's 12,503 markers in
-the 14 rules that stock blocks break too are not judged). Open:
+mutants among them; lvs and drc failed only because their pending rows
+had nothing left under them (the deck's 12,503 markers in the 14 rules
+that stock blocks break too are not judged). Open:
 
 - routing: one M3 spacing marker between VSS and ``net1928`` at 84.851
   91.260 um, the one violation that the detailed route left.
@@ -633,4 +633,10 @@ the 14 rules that stock blocks break too are not judged). Open:
   route, since the ECO that repaired them on the route did not converge.
 
 The lvs and drc rows left ``signoff/pending``, and the run was repeated
-with the rows as they now stand.
+with the rows as they now stand (``runs/signoff.csv`` holds its figures,
+the same as the first run's): 24 checks passed, lvs and drc among them,
+routing and electrical stayed open as above, and mutants ended in an error,
+because the compiler of its bench was killed for want of memory while the
+top's detailed route (33 GB) ran beside it; in the first run on the same
+database mutants had passed. The verdict of that run is therefore SIGNOFF
+FAIL, on mutants alone.

@@ -268,3 +268,39 @@ the top's floorplan blocks M5 over the rest of each slice
 (``top_floorplan.tcl``). The placement density went back to 0.55, since
 0.40 cost 220 ps of setup and did not lower the overflow. The stopped
 run's logs are not kept in the repository.
+
+Runs top-grt-3 and top-grt-4
+----------------------------
+
+Run top-grt-3 placed the top again at a density of 0.55 with the slice's
+LEF whose M5 obstruction is a strip along the pins, and M5 blocked over the
+rest of each slice by block obstructions (commit 1387a64). Run top-grt-4
+is its global route again with more passes (commit @GRT4COMMIT@).
+
+Placement met the clock with ideal clocks (0.0 ps), on 80,512 cells and
+18.9% of the rows (23.5% north, 27.5% centre). The trunk reached the slice
+pins at 626.3 ps at SS and the local trees were lengthened to 808.3 ps;
+their spreads were 65.0 ps (centre, 778.0 to 843.0), 37.1 (west_0), 49.6
+(west_1), 37.3 (east_0) and 67.7 ps (east_1)::
+
+   top_post_cts: slice pins at 626.3 ps, target for the top's registers 808.3 ps
+   top_post_cts: local tree centre at SS: min 778.0, mean 815.9, max 843.0 ps
+
+The repair after the tree met setup (+3.7 ps) and took hold from -87.9 ps
+and -57.4 ns on 10,030 endpoints to -52.8 ps and -5.7 ns with 11,965
+buffers, where it stopped with RSZ-0064.
+
+Global route. With M6 whole over the slices (5,393,710 resources against
+3,514,625 in top-grt-2) the overflow fell from 796 after five extra passes
+to 30 after fifteen and 2 after thirty, one track over in each of two
+gcells of the north band (x 546.6 and 714.2 um, y 162.5 um), and the stock
+flow stopped on GRT-0116. top-grt-4 gives the router fifty passes and
+``-allow_congestion`` (``top_grt_pre.tcl``); it ended with the same two
+gcells and handed them to the detailed router. On the routes' parasitics
+setup read -418.4 ps before the hook's setup repair and -47.7 ps and
+-60.7 ps in all after it; hold read -128.8 ps and -44.1 ns, and about
+2,000 pins broke the 320 ps slew limit, worst 951 ps, most of them the scan
+enables of the gather's registers behind the scan enable's buffer tree.
+The stock repair of slew and hold after global route is left out of this
+flow (``SKIP_INCREMENTAL_REPAIR``), so both go to the sign-off as they are.
+Global route took 34 minutes, 8.5 of them in the setup repair.

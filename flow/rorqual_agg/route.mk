@@ -29,6 +29,14 @@ export SETUP_SLACK_MARGIN = 0
 # room and the estimate in top_set_rc.tcl holds.
 export MIN_CLK_ROUTING_LAYER = M5
 
+# Detailed route
+# The first detailed route of the top (top-route-1) took 20 minutes a pass
+# on ten threads and 33 GB, and stood at 43,089 violations after its first
+# pass. It is cut to two passes, so that the first GDS and sign-off run of
+# the top can be had; a clean route needs the default passes
+# (make top-route DETAILED_ROUTE_END_ITERATION=64).
+export DETAILED_ROUTE_END_ITERATION ?= 2
+
 # Layout
 # The slices' own layout is merged into the top's GDS.
 TOP_SLICE_GDS ?= $(SLICE_VIEWS)/results/asap7/agg_slice/base/6_final.gds
