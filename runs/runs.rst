@@ -294,3 +294,23 @@ Runs
      - not run
      - 93,990 cells, 20.9% of the rows
      - top_route.rst
+   * - top-route-1
+     - rorqual_agg
+     - detailed route, stopped in its second pass
+     - not reached
+     - not reached
+     - not reached
+     - 2 (global route of top-grt-4)
+     - 43,089 after the first pass
+     - 93,990 cells
+     - top_route.rst
+   * - top-route-2
+     - rorqual_agg
+     - GDS after three detailed-route passes; partial sign-off runs (fail)
+     - -129.7 ps at SS in sign-off (425 endpoints), -133.6 ps flat
+     - -12.8 ns in sign-off, -13.6 ns flat
+     - -178.8 ps at FF in sign-off (2,479 endpoints), -119.0 ps flat at SS
+     - 2 (global route of top-grt-4)
+     - 8,775 after the third pass; 522 shorts in sign-off's lvs; drc not run
+     - 93,990 cells, 20.9% of the rows
+     - top_route.rst

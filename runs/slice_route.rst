@@ -638,5 +638,6 @@ the same as the first run's): 24 checks passed, lvs and drc among them,
 routing and electrical stayed open as above, and mutants ended in an error,
 because the compiler of its bench was killed for want of memory while the
 top's detailed route (33 GB) ran beside it; in the first run on the same
-database mutants had passed. The verdict of that run is therefore SIGNOFF
-FAIL, on mutants alone.
+database mutants had passed, and run alone afterwards on the same database
+(``signoff run --only mutants``) it passed again. The verdict of the
+recorded run is therefore SIGNOFF FAIL, on mutants alone.

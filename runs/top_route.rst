@@ -275,7 +275,7 @@ Runs top-grt-3 and top-grt-4
 Run top-grt-3 placed the top again at a density of 0.55 with the slice's
 LEF whose M5 obstruction is a strip along the pins, and M5 blocked over the
 rest of each slice by block obstructions (commit 1387a64). Run top-grt-4
-is its global route again with more passes (commit @GRT4COMMIT@).
+is its global route again with more passes (commit 339e56e).
 
 Placement met the clock with ideal clocks (0.0 ps), on 80,512 cells and
 18.9% of the rows (23.5% north, 27.5% centre). The trunk reached the slice
@@ -304,3 +304,76 @@ enables of the gather's registers behind the scan enable's buffer tree.
 The stock repair of slew and hold after global route is left out of this
 flow (``SKIP_INCREMENTAL_REPAIR``), so both go to the sign-off as they are.
 Global route took 34 minutes, 8.5 of them in the setup repair.
+
+Runs top-route-1 and top-route-2
+--------------------------------
+
+Run top-route-1 was the top's first detailed route, on top-grt-4's global
+route with the flow's default passes, on ten threads. Its first pass took
+20 minutes and 33 GB and ended with 43,089 violations, most of them on M2
+to M4 (8,529 end-of-line keep-out and 5,017 shorts on M2). At 20 minutes a
+pass a clean route would not have ended in this pass, so it was stopped in
+its second pass.
+
+Run top-route-2 repeated the route with ``DETAILED_ROUTE_END_ITERATION`` =
+2 (commit e9e7e04), so that the top reaches a first GDS and sign-off run:
+three passes in 60 minutes (peak 36 GB), ending with 8,775 violations,
+3,066 end-of-line keep-out, 1,990 spacing, 1,203 shorts and 506 Rect_Only
+among them::
+
+   [INFO DRT-0199]   Number of violations = 43089.
+   [INFO DRT-0199]   Number of violations = 9996.
+   [INFO DRT-0199]   Number of violations = 8775.
+
+The final stage then wrote the database, the SPEF and the GDS with the
+slices' layout merged in (6 minutes for the report and extraction). This
+layout is not clean; it is the input of the top's first sign-off run and
+of the flat checks.
+
+Sign-off and flat checks of top-route-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on the routed top in two partial runs side by
+side (``--only``, four cores each), to fit this pass; drc, gatesim, bench,
+coverage and mutants were left out (bench, mutants and lock pass in CI on
+the same RTL). Results:
+
+- pass: lock, placement, macros, grid, structure, equiv, rtl, corners,
+  parasitics, power (each slice counted with its own run's 17.43 mW).
+- size: 57,890 logic cells at synthesis, buffers and ties aside, against
+  at most 51,000.
+- crossings: the configuration has no ``[[crossing]]`` entries yet; 2,566
+  crossings are unlisted (the reset synchronizers of ``rst_core_n`` and
+  ``rst_reg_n``, the register bridge's handshake and its data into
+  ``u_registers``, the scan inputs into the slices).
+- slack: setup -129.7 ps at SS (425 endpoints); hold -119.1 ps at SS,
+  -155.8 ps at TT and -178.8 ps at FF (2,479 endpoints at FF), worst on
+  ``u_gather.g_slice[3].record_offered[86]/SI``.
+- electrical: slew over 320 ps on 2,966 pins at SS (worst 940 ps), 10 pins
+  over their capacitance limit.
+- lvs: 522 shorts, from the unfinished detailed route.
+- ir: 3.17% on VDD and 3.50% on VSS against 2.0%, worst at the clock root
+  in the centre column's north end.
+- routing: about 7,950 router-rule markers, end-of-line keep-out, spacing,
+  shorts and cut spacing on M2 to M4 for the most part.
+- clocks: port registers up to 81.6 ps from their mean arrival at SS
+  against 50 ps (222 of 1,316), and clock slew up to 71.3 ps at TT on 5
+  pins against 60 ps; constrained and exceptions pass.
+- sdc: the locked limits' ECO-mode entries bind nothing, as in the early
+  run.
+- levels: the slice's last whole run says FAIL (its mutants check was
+  killed for want of memory); goals ended in an error because a partial
+  run measures no bench figure.
+
+Flat timing (``make flat-timing``, both final netlists and SPEFs in sta,
+``FLAT_CONTINUE=1`` so that figures are reported although drivers lack
+parasitics): the 284 drivers without parasitics are all without a load
+(the tree builder's ``clkload`` cells), which the script now counts apart.
+At SS setup -133.6 ps and -13.6 ns, hold -119.0 ps and -12.5 ns, the worst
+hold path through the slice pins -13.7 ps; at FF setup +158.1 ps, hold
+-178.8 ps and -50.0 ns, through the slice pins -42.2 ps. The check fails.
+
+Clock across the hierarchy (``make clock-hierarchy``): insertion 999.1 ps
+from the ``clk_core`` port at SS, at a gather register, against 590 ps;
+the earliest sink at 787.1 ps; skew 212.0 ps over 65,004 sinks against
+100 ps; the slices' registers arrive at 837.8 to 911.4 ps. The check fails.

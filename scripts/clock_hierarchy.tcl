@@ -82,6 +82,9 @@ if {$skew > $max_skew} {
 if {!$tree_built} {
   lappend failures "no clock tree"
 }
+if {$flat_annotation_failed} {
+  lappend failures "drivers without parasitics"
+}
 if {[llength $failures]} {
   flat_fail "slow: [join $failures {, }], arrivals in $env(FLAT_OUT)"
 }

@@ -178,7 +178,9 @@ if {$tree_built} {
 flat_read_spef $inputs $slices
 
 # Every driven net must carry parasitics
-report_parasitic_annotation > $out_dir/annotation_$corner.txt
+# The drivers without them are listed. With FLAT_CONTINUE=1 the figures are
+# still reported, and the check fails at its end.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation_$corner.txt
 set annotation [open $out_dir/annotation_$corner.txt]
 set unannotated -1
 set partial -1
@@ -190,9 +192,42 @@ close $annotation
 if {$unannotated < 0 || $partial < 0} {
   flat_fail "no count of unannotated drivers in $out_dir/annotation_$corner.txt"
 }
-flat_say "$corner: $unannotated unannotated and $partial partially annotated drivers"
+# A driver whose net has no load, such as the tree builder's clkload
+# cells, has no wire and needs no parasitics: such drivers are counted
+# apart, and one whose net has a load is not.
+set annotation [open $out_dir/annotation_$corner.txt]
+set loadless 0
+set listed 0
+foreach line [split [read $annotation] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0 &&
+      [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr loadless
+  }
+}
+close $annotation
+if {$listed != $unannotated + $partial} {
+  flat_fail "the annotation report lists $listed drivers, not $unannotated and $partial"
+}
+flat_say "$corner: $unannotated unannotated and $partial partially annotated drivers, $loadless of them without a load"
+set unannotated [expr {$unannotated - $loadless}]
+set flat_annotation_failed 0
 if {$unannotated > 0 || $partial > 0} {
-  flat_fail "drivers without full parasitics, see $out_dir/annotation_$corner.txt"
+  if {[flat_env FLAT_CONTINUE 0]} {
+    flat_say "FAIL drivers without full parasitics, see $out_dir/annotation_$corner.txt; figures follow"
+    set flat_annotation_failed 1
+  } else {
+    flat_fail "drivers without full parasitics, see $out_dir/annotation_$corner.txt"
+  }
 }
 
 if {$flat_setup_only} {
@@ -238,6 +273,9 @@ if {[lindex [dict get $figures hold] 0] < 0} {
 }
 if {!$tree_built} {
   lappend failures "ideal clocks"
+}
+if {$flat_annotation_failed} {
+  lappend failures "drivers without parasitics"
 }
 if {[llength $failures]} {
   flat_fail "$corner: [join $failures {, }], paths in $out_dir"
