@@ -13,8 +13,12 @@ placement scripts.
 
 The routed slice (slice-route-6's route, finished again in slice-route-7):
 four SRAMs on the south edge in two facing pairs, the bank pipelines in the
-columns between them and the shared logic across the north. The placed top
-is in `runs/rorqual_agg_place.png`.
+columns between them and the shared logic across the north. The top's
+cell density after placement and after its route (top-route-2) is in
+`runs/rorqual_agg_place.png` and `runs/rorqual_agg_route.png`, both drawn by
+`flow/scripts/top_image.tcl` (the second from `6_final.odb`, with
+`TOP_IMAGE_ODB` and `TOP_IMAGE` set); the hold buffers fill the centre
+column's north end.
 
 ## Targets and results
 
