@@ -22,8 +22,17 @@ set repair_kind -setup
 if {[info exists ::env(SLICE_GRT_HOLD)] && $::env(SLICE_GRT_HOLD)} {
   set repair_kind {}
 }
+# Slew and load are repaired first only with SLICE_GRT_DESIGN=1 in the
+# environment. slice-route-7 did not repair them, and its sign-off found
+# 304 pins over the 320 ps slew limit at SS, most of them already over it
+# here. slice-route-8 repaired them here: 81 pins were left over the limit
+# on the routed slice, but its detailed route ended with 18 violations
+# after its 20 passes, against 1 in slice-route-7.
 global_route -start_incremental
 source [file join [file dirname [info script]] slice_padding.tcl]
+if {[info exists ::env(SLICE_GRT_DESIGN)] && $::env(SLICE_GRT_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper {*}$repair_kind -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental \
@@ -36,3 +45,4 @@ puts "slice_grt_post: timing on global route parasitics after repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -3,8 +3,9 @@
 # The core clock enters at mid-height on the west edge. A trunk of placed
 # buffers carries it to the north band above the first channel and along
 # the band to mid-length, where a root buffer drives a balanced tree. Its
-# four pair nodes each drive two slice clock pins, and every node that
-# drives slices also roots a local tree for the top's own registers nearby.
+# four pair nodes each drive two slice clock pins, and every pair node also
+# roots a local tree for the top's own registers nearby. A fifth branch of
+# the trunk's buffers and wires roots the local tree of the centre column.
 # Only those local trees are left to the tree builder. The trunk and the
 # tree to the slices use SLVT buffers every 175 um at most, which the
 # specification's insertion budget needs.
@@ -98,7 +99,7 @@ lappend trunk_nets $root_net
 
 # Build each half as a repeated branch to the half node and two pair nodes,
 # so that every slice pin lies the same distance from the root
-set local_roots [list centre $root_net $centre]
+set local_roots {}
 foreach side {west east} first {0 4} {
   set x0 [lindex $pin_x $first]
   set x1 [lindex $pin_x [expr {$first + 1}]]
@@ -122,6 +123,27 @@ foreach side {west east} first {0 4} {
     lappend local_roots ${side}_$pair $pair_net $pair_x
   }
 }
+
+# The centre's local tree hangs from a branch of two of the trunk's
+# buffers and wires: west along the band to where the west repeat buffer
+# stands, and back to mid-length. In top-route-2 it hung from the root
+# behind a chain of eight delay buffers, which matched the pair nodes'
+# wire-delayed branches at SS only: at FF its registers were clocked up
+# to 240 ps before those of the west trees, and hold failed by 178.8 ps on
+# paths between them. A third stage down the centre column, as far as a
+# pair node's, made the centre's tree, the largest and deepest, 47 ps
+# later than the target at SS and spread it over 94 ps; with two, it came
+# 3.5 ps ahead of the target with no delay stage (top-cts-5).
+set west_middle [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
+set reach [expr {($centre - $west_middle) / 2}]
+set centre_y [expr {$band_bottom + round(11.0 * $dbu)}]
+set centre_repeat [trunk_net clk_core_centre_repeat]
+trunk_buffer clk_core_centre_repeat_buffer $trunk_master [expr {$centre - $reach}] $centre_y $root_net $centre_repeat
+set centre_half [trunk_net clk_core_centre_half]
+trunk_buffer clk_core_centre_half_buffer $trunk_master $centre $centre_y $centre_repeat $centre_half
+lappend trunk_nets $centre_repeat $centre_half
+set local_roots [concat [list centre $centre_half $centre] $local_roots]
+puts [format "top_clock_trunk: centre branch of two %.1f um wires" [expr {double($reach) / $dbu}]]
 
 # Give each top sink to the nearest node's local tree, behind one buffer
 # that post-tree balancing can lengthen into a chain

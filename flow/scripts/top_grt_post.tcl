@@ -8,14 +8,48 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair setup on the routes
-# The stock repair after global route runs repair_design over every net
-# first, which took about twenty minutes for a thousand nets of the slice,
-# and then hold, which the tree stage has already repaired as far as the
-# resizer could. Setup alone is repaired here; what hold misses is left to
-# the ECO on the routed database.
+# Repair on the routes
+# top-route-2 repaired only setup here, and its sign-off failed slew on
+# 2,966 pins at SS (scan enables and scan inputs behind the scan enable's
+# buffer tree) and hold by 178.8 ps at FF. Slew and load are repaired
+# first, then setup, with both corners loaded. Hold is repaired here only
+# with TOP_GRT_HOLD=1 in the environment: on the routes' parasitics the
+# hold repair placed 78 buffers in its first 8 minutes against 4,827
+# failing endpoints (top-grt-5), since each buffer is routed at once, so
+# hold is left to the tree stage's repair and to an ECO.
 global_route -start_incremental
-repair_timing_helper -setup
+repair_design_helper
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_connect
+estimate_parasitics -global_routing
+
+# The incremental router that the repair drives stopped the first try of
+# this stage with a usage over its limit (GRT-0228, usage 65535 on one
+# gcell edge, an underflow), after the worst slack had jumped from -44 to
+# -454 ps within ten moves. Buffer removal, which deletes routed nets, is
+# left out. Should the router stop all the same, the repair's changes are
+# legalized and the whole design is routed again before the next step.
+proc top_grt_repair {args} {
+  if {![catch {repair_timing_helper -skip_buffer_removal {*}$args} message]} {
+    return
+  }
+  puts "top_grt_post: repair_timing $args stopped: $message"
+  puts "top_grt_post: legalizing and routing the whole design again"
+  catch {global_route -end_incremental}
+  detailed_placement
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_reroute.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+top_grt_repair -setup
+if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
+  top_grt_repair -hold
+}
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
@@ -28,3 +62,4 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
