@@ -314,3 +314,33 @@ Runs
      - 8,775 after the third pass; 522 shorts in sign-off's lvs; drc not run
      - 93,990 cells, 20.9% of the rows
      - top_route.rst
+   * - top-cts-5
+     - rorqual_agg
+     - clock tree and its repair (centre tree on a trunk branch)
+     - +3.0 ps (placement parasitics)
+     - 0
+     - -37.3 ps after 12,210 hold buffers
+     - not run
+     - not run
+     - 82,149 cells
+     - top_route.rst
+   * - top-grt-5
+     - rorqual_agg
+     - global route with slew and setup repair
+     - -13.3 ps (global-route parasitics)
+     - -93.7 ps
+     - -105.6 ps, -84.0 ns
+     - 0
+     - not run
+     - 95,113 cells, 21.3% of the rows
+     - top_route.rst
+   * - slice-route-8
+     - agg_slice
+     - GDS (trial with slew repair after global route, not adopted)
+     - +0.2 ps at SS (flow)
+     - 0
+     - +5.1 ps at FF (flow)
+     - 0
+     - 18 after 20 detailed-route passes
+     - 28,115 cells, 45.8%
+     - slice_route.rst

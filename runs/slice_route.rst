@@ -641,3 +641,40 @@ top's detailed route (33 GB) ran beside it; in the first run on the same
 database mutants had passed, and run alone afterwards on the same database
 (``signoff run --only mutants``) it passed again. The verdict of the
 recorded run is therefore SIGNOFF FAIL, on mutants alone.
+
+Run slice-route-8 (trial, not adopted)
+--------------------------------------
+
+slice-route-8 ran slice-route-7's flow again from global route in a copy
+of its build folder, with slew and load repaired after global route,
+before the setup repair (``repair_design``; now opt-in as
+``SLICE_GRT_DESIGN=1`` in ``flow/scripts/slice_grt_post.tcl``, flow of
+commit 8551723), on four threads beside the top's runs.
+
+On the global route's parasitics 201 pins were over the slew limit before
+repair (the list is cut at the worst); the repair inserted 117 buffers in
+64 nets and resized 12 cells, and left 2 pins over the limit (412 ps),
+with setup -7.7 ps and hold +1.8 ps after the setup repair. The detailed
+route took 91 minutes for its 20 passes on four threads and did not
+converge::
+
+   [INFO DRT-0199]   Number of violations = 16896.
+   [INFO DRT-0199]   Number of violations = 4376.
+   ...
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 18.
+
+The SLVT ECO swapped 24 cells (worst -18.4 ps before), and the final
+stage's report gives setup +0.2 ps at SS and hold +5.1 ps at FF in the
+flow's constraints, 28,115 cells, 45.8% utilization, 13.6% SLVT, and 81
+pins over the slew limit at SS (304 in slice-route-7's same report), the
+worst 480.6 ps at ``_25528_/A``. The sign-off command was not run on it.
+
+The run cut the slew misses to about a quarter but left 18 routing
+violations against slice-route-7's one, and the slew on the routed slice
+exceeds what the global route's parasitics showed. It is not adopted:
+the slice's views, GDS and sign-off remain slice-route-7's, which the top
+is built with. The repair needs a slew margin against the detailed
+route's detours and a route that converges.

@@ -377,3 +377,94 @@ Clock across the hierarchy (``make clock-hierarchy``): insertion 999.1 ps
 from the ``clk_core`` port at SS, at a gather register, against 590 ps;
 the earliest sink at 787.1 ps; skew 212.0 ps over 65,004 sinks against
 100 ps; the slices' registers arrive at 837.8 to 911.4 ps. The check fails.
+
+Runs top-cts-5, top-grt-5 and top-route-3
+-----------------------------------------
+
+These runs start again from the tree stage of top-route-2's placement
+(top-place-8's flow with the slice views of slice-route-7), with the flow
+of commit 8551723, on six to ten threads.
+
+Cause of top-route-2's hold misses. Its worst hold path at FF in sign-off
+(-178.8 ps) ran from a lane queue in the centre column to a gather
+register of the west trees. The launching clock reached the centre
+column's local root at 409 ps, the capturing one the west pair's local
+root at 569 ps::
+
+   0.2403 ^ clk_core_root_buffer/Y (BUFx16f_ASAP7_75t_SL)
+   0.3399 ^ clk_core_local_delay_buffer_centre_1/Y (BUFx6f_ASAP7_75t_L)
+   ...
+   0.4090 ^ clk_core_local_buffer_centre/Y (BUFx6f_ASAP7_75t_L)
+   ...
+   0.4260 ^ clk_core_west_repeat_buffer/Y (BUFx16f_ASAP7_75t_SL)
+   0.4866 ^ clk_core_west_half_buffer/Y (BUFx16f_ASAP7_75t_SL)
+   0.5405 ^ clk_core_west_pair_buffer_1/Y (BUFx16f_ASAP7_75t_SL)
+   0.5689 ^ clk_core_local_buffer_west_1/Y (BUFx6f_ASAP7_75t_L)
+
+At SS both roots were balanced by the tree stage (8 delay stages on the
+centre). The pair branches' delay is mostly wire (the root net's
+extraction holds three segments of 1,290 to 2,005 ohm), which changes
+little from SS to FF, while the centre's chain of delay buffers runs about
+twice as fast at FF. The skew between the trees therefore depends on the
+corner, and the tree stage's hold repair, which sees the placement's
+estimate of the trunk, cannot cover it.
+
+Fix. The centre's local tree now hangs from a branch of two trunk buffers
+(BUFx16f SLVT) and two wires of the pair branches' 172 um: west along the
+band and back to mid-length (``flow/scripts/top_clock_trunk.tcl``). A
+first try with a third stage down the centre column, of a pair branch's
+full length, put the centre's tree 47 ps after the target at SS, with a
+spread of 94 ps::
+
+   top_post_cts: local tree centre, 10729 registers, 0 delay stages, mean arrival 851.8 ps
+   top_post_cts: local tree centre at SS: min 786.3, mean 851.8, max 880.4 ps
+
+With two stages (top-cts-5) the centre needs no delay stage::
+
+   top_post_cts: slice pins at 622.7 ps, target for the top's registers 804.7 ps
+   top_post_cts: local tree centre, 10729 registers, 0 delay stages, mean arrival 801.2 ps
+   top_post_cts: local tree west_0, 620 registers, 2 delay stages, mean arrival 802.2 ps
+   top_post_cts: local tree east_0, 1697 registers, 0 delay stages, mean arrival 806.6 ps
+   top_post_cts: local tree east_1, 793 registers, 0 delay stages, mean arrival 808.9 ps
+   top_post_cts: local tree west_1, 2653 registers, 0 delay stages, mean arrival 820.3 ps
+
+The tree stage's repair then inserted 12,210 hold buffers (11,965 in
+top-cts-4) and stopped at -37.3 ps on placement parasitics
+(``RSZ-0064``), at a scan input of a gather register; setup +3.0 ps. The
+hold repair found 10,114 failing endpoints (10,030 in top-cts-4), most of
+them the stream's input registers, whose ports have a minimum input delay
+of 0 from the mean clock arrival, and scan inputs.
+
+Global route (top-grt-5). The router left no overflow after 19 of its 50
+extra passes (32 in the log of top-grt-4's stage). On its parasitics, before repair,
+setup was -479.0 ps and hold -110.9 ps (top-grt-4: -418.4 ps and
+-128.8 ps), with 1,747 pins over the slew limit. The repair after global
+route now repairs slew and load first (906 buffers in 587 nets), then
+setup. Its first try repaired setup and hold together; the setup repair
+reached -44.1 ps, then the worst slack jumped to -453.6 ps within ten moves
+and the incremental router stopped::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1024, 136) usage=65535 limit=3300
+
+The usage of 65,535 is an underflow of the incremental router's count,
+a known fault of the incremental global router during repair. The setup
+repair now leaves buffer removal out (``-skip_buffer_removal``), and a stop
+of the router is caught: the repair's changes are then legalized and the
+design routed again from scratch (``flow/scripts/top_grt_post.tcl``). Two
+copies then ran side by side. With hold repair, setup reached +0.1 ps, but
+the hold repair on routed parasitics placed 78 buffers in its first eight
+minutes against 4,827 failing endpoints, and was stopped; hold repair
+after global route is now opt-in (``TOP_GRT_HOLD=1``). Without it
+(the flow's default), after the final legalization and incremental
+route::
+
+   top_grt_post: timing on global route parasitics after repair
+   worst slack max -13.3
+   tns max -93.7
+   worst slack min -105.6
+   tns min -83966.0
+
+and 77 pins over the slew limit (1,747 before). The slice clock pins are
+reached at 568.3 to 586.3 ps at SS on these parasitics (626.3 ps on
+placement parasitics in top-grt-3). The top has 95,113 cells, 21.3% of its
+rows.

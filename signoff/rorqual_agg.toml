@@ -3,10 +3,14 @@ include = "signoff/rorqual_agg.limits.toml"
 design = "design.json"
 patience = 4
 
+# The top's build folder; another one is named with -D top_work=FOLDER
+[vars]
+top_work = "build/rorqual_agg"
+
 [files]
-synth = "build/rorqual_agg/results/asap7/rorqual_agg/base/1_2_yosys.v"
-odb = "build/rorqual_agg/results/asap7/rorqual_agg/base/6_final.odb"
-gds = "build/rorqual_agg/results/asap7/rorqual_agg/base/6_final.gds"
+synth = "$top_work/results/asap7/rorqual_agg/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/rorqual_agg/base/6_final.odb"
+gds = "$top_work/results/asap7/rorqual_agg/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
