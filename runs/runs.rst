@@ -344,3 +344,23 @@ Runs
      - 18 after 20 detailed-route passes
      - 28,115 cells, 45.8%
      - slice_route.rst
+   * - top-route-3
+     - rorqual_agg
+     - GDS after five detailed-route passes (no sign-off run)
+     - -131.6 ps (final report)
+     - -11.2 ns
+     - -165.6 ps, -162.5 ns (final report)
+     - 0 (top-grt-5)
+     - 433 after the fifth pass
+     - 95,113 cells at global route
+     - top_route.rst
+   * - top-signoff-1
+     - rorqual_agg
+     - first whole sign-off run, on top-route-2 (SIGNOFF FAIL)
+     - -129.7 ps at SS
+     - -12.8 ns
+     - -178.8 ps at FF
+     - 
+     - drc fails in 20 judged rules (447 of 2,232 windows); about 7,950 router-rule markers
+     - 82,376 placed cells
+     - top_route.rst

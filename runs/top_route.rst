@@ -468,3 +468,37 @@ and 77 pins over the slew limit (1,747 before). The slice clock pins are
 reached at 568.3 to 586.3 ps at SS on these parasitics (626.3 ps on
 placement parasitics in top-grt-3). The top has 95,113 cells, 21.3% of its
 rows.
+
+Detailed route (top-route-3). Five passes on ten threads, 36 GB at peak::
+
+   [INFO DRT-0199]   Number of violations = 47303.
+   [INFO DRT-0199]   Number of violations = 11284.
+   [INFO DRT-0199]   Number of violations = 9968.
+   [INFO DRT-0199]   Number of violations = 982.
+   [INFO DRT-0199]   Number of violations = 433.
+
+against 8,775 after top-route-2's three. The final stage wrote the GDS with
+the slices merged in. Its report on the extracted routes gives setup
+-131.6 ps (-11.2 ns) and hold -165.6 ps (-162.5 ns), with the slice clock
+pins reached at 654.7 to 680.8 ps at SS: setup is about 120 ps worse than
+on the global route's parasitics, as in top-route-2, and hold was not
+repaired after the tree stage. The sign-off command has not read this run.
+
+First whole sign-off run of the top (top-signoff-1)
+---------------------------------------------------
+
+``signoff run -j 2 --record signoff/rorqual_agg.toml`` on top-route-2
+(3 h 35 min, most of it the drc deck's 447 windows) with the
+``[[crossing]]`` entries of commit 51732a3: SIGNOFF FAIL, 18 checks
+passed (lock, design, bench, coverage, mutants at 90.0%, equiv, rtl,
+structure, crossings, placement, macros, grid, power, corners,
+parasitics, constrained, exceptions, goals). Failed: gatesim, every test
+stopping at the first clock edge on the slice's assertion::
+
+   [1000] %Error: agg_retry_queue.sv:229: Assertion failed in rorqual_agg_tb.dut.u_u_slice_1.u_retry_queue: 'assert' failed.
+
+because ``slice_rst_n`` has no reset and starts at 1 in the check's start
+states; and drc, with markers in 20 judged rules around the centre column
+and the north band (410 M4 bends, 440 M4 spacing, 204 M5 bends, cut
+spacing on V3 to V6). Open, as in the partial runs: size, routing, ir,
+lvs, slack, clocks, electrical, sdc and levels.

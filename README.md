@@ -28,7 +28,7 @@ The slice's figures come from slice-route-7 (flow of commit 1387a64), whose
 sign-off run is in `runs/signoff.csv`. The top's come from top-grt-4 and
 the runs after it (flow of commit e9e7e04). The design is not signed
 off: the slice's sign-off run is open on one routing marker and on slew,
-and the top is routed to GDS for the first time with its detailed route cut to three passes (8,775 violations left), and its first sign-off runs fail on slack, slew, LVS shorts, crossings and size.
+and the top's first whole sign-off run (`signoff run -j 2 --record` on top-route-2, flow of commit e9e7e04 with the crossings of commit 51732a3) ends SIGNOFF FAIL: 18 checks pass; gatesim and drc fail; size, routing, ir, lvs, slack, clocks, electrical, sdc and levels stay open. top-route-3 (flow of commit 8551723: the centre tree on a trunk branch, slew and setup repair after global route, five detailed-route passes) reached GDS with 433 detailed-route violations against 8,775, but its final report gives setup -131.6 ps and hold -165.6 ps, and no sign-off run has read it yet (`runs/top_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,12 +52,16 @@ Sign-off so far:
 
 | Check | agg_slice (slice-route-7, full run) | rorqual_agg |
 |---|---|---|
-| lock, design, bench, coverage, mutants | pass (mutants 93.3%; coverage lines 99.7%, branches 98.9%) | lock passes (top-route-2); design, bench and mutants pass in CI on the RTL; coverage passed alone (lines 99.9%, branches 99.3%, commit f65df82); gatesim not run on the routed top |
-| slack, corners, parasitics, sdc, clocks, constrained, exceptions, crossings, power, ir, equiv, gatesim, rtl, size, grid, macros, placement, structure | pass | top-route-2, two partial runs (`--only`): pass lock, placement, macros, grid, structure, equiv, rtl, corners, parasitics, constrained, exceptions, power; fail clocks (port skew 81.6 ps against 50), sdc (the locked ECO-mode entries, as in the early run), ir (3.50%), size (57,890 cells against 51,000), crossings (no `[[crossing]]` entries yet, 2,566 unlisted) and slack (setup -129.7 ps, hold -178.8 ps at FF) |
-| drc, lvs | pass | lvs fails on 522 shorts from the unfinished detailed route; drc not run (the deck on the whole top takes longer than this pass had) |
-| routing | open: one M3 spacing marker that the detailed route left | fail: about 7,950 router-rule markers left by the detailed route cut to three passes |
-| electrical | open: slew over 320 ps on 304 pins at SS | fail: slew over 320 ps on 2,966 pins at SS, 10 pins over their capacitance limit |
-| levels | not applicable | fail: the slice's last whole run says FAIL (its mutants check killed for want of memory); goals not judged in a partial run |
+| lock, design, bench, coverage, mutants | pass (mutants 93.3%; coverage lines 99.7%, branches 98.9%) | pass in the top's first whole run (top-route-2): mutants 90.0% (control 95.0%), coverage lines 99.9%, branches 99.3% |
+| corners, parasitics, constrained, exceptions, crossings, power, equiv, rtl, grid, macros, placement, structure, goals | pass | pass in the whole run (crossings with the `[[crossing]]` entries of the reset synchronizers, the register bridge's handshake and held words, and the scan input in func mode) |
+| slack | pass | open: setup -129.7 ps at SS, hold -178.8 ps at FF |
+| clocks, sdc | pass | open: port registers up to 81.6 ps from their mean arrival (limit 50); the locked limits' ECO-mode entries |
+| gatesim | pass | fail: every test stops at the first clock edge on the slice's assertion, because the top's `slice_rst_n` register has no reset of its own (RTL fix listed in `signoff/pending`) |
+| ir, size | pass | open: 3.50% drop on VSS (limit 2.0%); 57,890 logic cells (limit 51,000) |
+| drc, lvs | pass | drc fails (markers in 20 judged rules around the centre column, on 447 of 2,232 windows); lvs open on 522 shorts, both from the route cut to three passes |
+| routing | open: one M3 spacing marker that the detailed route left | open: about 7,950 router-rule markers |
+| electrical | open: slew over 320 ps on 304 pins at SS | open: slew over 320 ps on 2,966 pins at SS, 10 pins over their capacitance limit |
+| levels | not applicable | open: the slice's last whole run says FAIL (its mutants check killed for want of memory) |
 | `signoff run --early` | pass on the placed slice | on the synthesized top, with one row in `signoff/pending` for the locked limits' ECO mode |
 
 The project's own checks:
@@ -94,14 +98,21 @@ Work that is closed:
 
 Work that is open:
 
-- The top's detailed route: cut to three passes (`DETAILED_ROUTE_END_ITERATION` = 2
-  in `flow/rorqual_agg/route.mk`) to reach a first GDS, it left 8,775
-  violations (top-route-2); at about 20 minutes and 33 GB a pass, a clean
-  route needs a pass of its own. Slew and hold are not repaired after the
-  top's global route, so its sign-off fails slack and electrical, and its
-  configuration still lacks the `[[crossing]]` entries of the reset
-  synchronizers and the register bridge. The top's drc, gatesim and a
-  single whole sign-off run were not run.
+- The top's route and timing: top-route-3 (`build/rorqual_agg_v3`, flow of
+  commit 8551723) ended its five detailed-route passes at 433 violations,
+  with setup -131.6 ps and hold -165.6 ps in its final report; it has not
+  been signed off (`signoff run ... -D top_work=build/rorqual_agg_v3`).
+  Hold is not repaired after global route (the repair there placed 78
+  buffers in 8 minutes against 4,827 failing endpoints), and the
+  extracted routes lose about 120 ps of setup against the global route's
+  estimate. The top's first whole sign-off run (top-route-2) fails
+  gatesim and drc and is open on size, routing, ir, lvs, slack, clocks,
+  electrical, sdc and levels, each in `signoff/pending`.
+- The top's gate-level simulation: `slice_rst_n` in `rtl/rorqual_agg.sv`
+  has no reset, so from a start state of 1 the slices leave reset for one
+  cycle with their registers unset and the slice's assertion stops every
+  test. The fix is an RTL change (an asynchronous clear by `rst_core_n`),
+  which calls for the top to be synthesized and laid out again.
 - The slice's slew: 304 pins over 320 ps at SS, among them the test
   enables of split clock gates; slew and load are not repaired after the
   tree stage splits the gates. The ECO that repaired them on the routed
@@ -112,10 +123,14 @@ Work that is open:
   against 590 ps. In this floorplan a double-width trunk is bounded at
   about 590 ps, so the limit is not expected to be met
   (`runs/top_clock.rst`).
-- The top's hold: the local trees are balanced at SS, but the centre tree's
-  delay comes from buffers and the outer trees' from the trunk's wires, so
-  at FF they part by up to 200 ps, and scan chains stitched by location
-  cross between them (`runs/top_route.rst`, top-grt-2).
+- The top's hold: the centre tree's delay came from buffers and the outer
+  trees' from the trunk's wires, so at FF they parted by up to 240 ps; the
+  centre tree now hangs from a trunk branch (top-cts-5), but top-route-3
+  still misses hold by 165.6 ps in its final report, and scan chains
+  stitched by location cross between the local trees.
+- The slice's slew repair after global route (`SLICE_GRT_DESIGN=1`,
+  slice-route-8, not adopted) left 81 slew misses but 18 routing
+  violations.
 - The top's own logic is 62,461 cells at synthesis, 3.7 times its estimate
   of 17,000, mostly in the gather buffers, the lane queues and the skid
   buffer; the locked cell ceiling of 34,000 is not met.
