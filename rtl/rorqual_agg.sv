@@ -158,9 +158,16 @@ module rorqual_agg
     .sync_rst_n  (core_seen_n)
   );
 
-  // slices take the reset one cycle later through their own register
-  always_ff @(posedge clk_core) begin
-    slice_rst_n <= core_rst_n;
+  // Slices take the reset one cycle later through their own register. It is
+  // cleared with the core reset, so that the slices enter reset at once and
+  // never leave it before the synchronizer releases it, whatever the
+  // register held at power-up.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slice_rst_n <= 1'b0;
+    end else begin
+      slice_rst_n <= core_rst_n;
+    end
   end
 
   // handshake outputs fall with the reset, before the next clock edge

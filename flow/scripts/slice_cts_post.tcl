@@ -219,6 +219,21 @@ source [file join [file dirname [info script]] slice_scan_order.tcl]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
+# Repair slew, load and fanout
+# The pre-tree hook splits each clock gate into copies, so the scan enable
+# and the gates' own enables fan out to many more pins than at placement,
+# and the stock flow repairs design rules before the tree only. The
+# sign-off run of slice-route-7 found 304 pins over the 320 ps slew limit
+# at SS, among them the test enables of split clock gates.
+puts "slice_cts_post: slew, load and fanout before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The routes' wires add slew to the placement estimate, so the repair
+# aims 20% under the limit.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+estimate_parasitics -placement
+puts "slice_cts_post: slew, load and fanout after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Repair setup and hold at both corners
 # Scan hops between leaves of the tree need about one hold buffer a flop,
 # more than the resizer's default share of 20% of the instances.
