@@ -33,10 +33,12 @@ export MIN_CLK_ROUTING_LAYER = M5
 # The first detailed route of the top (top-route-1) took 20 minutes a pass
 # on ten threads and 33 GB, and stood at 43,089 violations after its first
 # pass. top-route-2 was cut to three passes (0 to 2) for a first GDS and
-# sign-off run, and ended with 8,775 violations. top-route-3 gets five
-# passes (0 to 4); a clean route needs the default passes
-# (make top-route DETAILED_ROUTE_END_ITERATION=64).
-export DETAILED_ROUTE_END_ITERATION ?= 4
+# sign-off run, and ended with 8,775 violations. top-route-3 got five
+# passes (0 to 4) and ended with 433 violations, falling from 982 in its
+# last pass; the passes after the fifth work only on the tiles with
+# markers. Ten passes (0 to 9) are run; a clean route may need the default
+# passes (make top-route DETAILED_ROUTE_END_ITERATION=64).
+export DETAILED_ROUTE_END_ITERATION ?= 9
 
 # Layout
 # The slices' own layout is merged into the top's GDS.
