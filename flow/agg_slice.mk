@@ -27,7 +27,7 @@ SLICE_PLACE_INPUTS := flow/agg_slice/place.mk flow/scripts/scan_stitch.tcl \
 SLICE_CTS_INPUTS := flow/agg_slice/cts.mk flow/scripts/slice_cts_pre.tcl flow/scripts/slice_padding.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock.tcl flow/scripts/slice_scan_order.tcl
 SLICE_ROUTE_INPUTS := flow/agg_slice/route.mk flow/scripts/slice_grt_post.tcl flow/scripts/slice_padding.tcl
-SLICE_ECO_INPUTS := flow/scripts/slice_extract.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_eco_vt.tcl \
+SLICE_ECO_INPUTS := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_eco_vt.tcl \
   flow/scripts/slice_padding.tcl
 
 SLICE_STAGES := \
@@ -118,7 +118,7 @@ slice-eco: slice-route
 	  echo "slice: the ECO is skipped (SLICE_ECO=0), the final stage reads the route as it is"; \
 	elif [ ! -f $(SLICE_RESULTS)/5_4_eco.odb ] || \
 	    [ $(SLICE_RESULTS)/5_3_fillcell.odb -nt $(SLICE_RESULTS)/5_4_eco.odb ]; then \
-	  $(call SLICE_RUN,flow/scripts/slice_extract.tcl,5_4_extract) && \
+	  $(call SLICE_RUN,flow/scripts/eco_extract.tcl,5_4_extract) && \
 	  $(call SLICE_RUN,$(SLICE_ECO_SCRIPT),5_4_eco) && \
 	  test -f $(SLICE_RESULTS)/5_4_eco.odb; \
 	else \

@@ -32,6 +32,7 @@ TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/top_gpl_check.tcl \
 TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl \
   flow/scripts/clock_leaves.tcl
 TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_pre.tcl flow/scripts/top_grt_post.tcl
+TOP_ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/top_eco.tcl
 
 # Restart each stage whose inputs' content changed
 # The checksums of each stage's inputs are kept in the results folder, and
@@ -45,7 +46,8 @@ TOP_STAGES = \
   'floorplan 2_1_floorplan.odb {$(TOP_FLOORPLAN_INPUTS)}' \
   'place 3_1_place_gp_skip_io.odb {$(TOP_PLACE_INPUTS)}' \
   'cts 4_1_cts.odb {$(TOP_CTS_INPUTS)}' \
-  'grt 5_1_grt.odb {$(TOP_GRT_INPUTS)}'
+  'grt 5_1_grt.odb {$(TOP_GRT_INPUTS)}' \
+  'eco 5_4_eco.odb {$(TOP_ECO_INPUTS)}'
 
 define top_restart_all
 @cd $(TOP_ROOT) && tclsh flow/scripts/stage_restart.tcl check top rorqual_agg $(TOP_WORK) $(TOP_RESULTS) $(TOP_STAGES)
@@ -63,7 +65,7 @@ fi
 endef
 
 .PHONY: top-synth top-slice-views top-floorplan top-gpl top-place top-cts top-grt top-route \
-  top-final top-record top-names top-report top-image top-times top-clean
+  top-eco top-final top-record top-names top-report top-image top-times top-clean
 
 # synthesized netlist, without the slice views
 top-synth:
@@ -122,8 +124,29 @@ top-route: top-grt
 	$(top_restart_all)
 	$(TOP_FLOW) route
 
+# Timing ECO on the routed database
+# The extraction runs in a session of its own, and the ECO repairs slew,
+# setup and hold on it and routes the changed nets again
+# (flow/scripts/top_eco.tcl). It runs again when the route is newer than
+# its result or its scripts changed. TOP_ECO=0 finishes from the route as
+# it is.
+TOP_ECO ?= 1
+top-eco: top-route
+	@echo "top-eco: timing ECO on the extracted routes"
+	$(top_restart_all)
+	@if [ "$(TOP_ECO)" = 0 ]; then \
+	  echo "top: the ECO is skipped (TOP_ECO=0), the final stage reads the route as it is"; \
+	elif [ ! -f $(TOP_RESULTS)/5_4_eco.odb ] || \
+	    [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  test -f $(TOP_RESULTS)/5_4_eco.odb; \
+	else \
+	  echo "top: the ECO is up to date"; \
+	fi
+
 # final database, parasitics, netlist and the GDS with the slices merged in
-top-final: top-route
+top-final: top-eco
 	@echo "top-final: final report, netlist and GDS"
 	$(top_restart_all)
 	$(TOP_FLOW) finish

@@ -1,7 +1,7 @@
 # Slice timing ECO by threshold voltage swaps on the routed database
 #
 # Reads the routed and filled slice (5_3_fillcell.odb) with its extraction
-# from slice_extract.tcl, and swaps the cells of the failing setup paths at
+# from eco_extract.tcl, and swaps the cells of the failing setup paths at
 # SS to their SLVT flavour. It does not extract, because extraction
 # rewrites the wires of the database that this stage writes.
 # The ASAP7 flavours of a cell share width and pin shapes, which the script
@@ -13,6 +13,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_thread_count $::env(NUM_CORES)
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,28 +24,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-if {![file exists $spef]} {
-  error "slice_eco_vt: no extraction at $spef, run slice_extract.tcl first"
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-proc slice_eco_vt_report {tag} {
-  global report_file
-  set channel [open $report_file a]
-  puts $channel "slice VT ECO, $tag"
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      puts $channel [format "scene %s %s worst slack %.1f tns %.1f" $corner $side \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  close $channel
-}
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Tell whether two masters have the same outline and pin shapes
 proc slice_same_footprint {a b} {
@@ -76,7 +56,7 @@ proc slice_same_footprint {a b} {
 }
 
 file delete $report_file
-slice_eco_vt_report "before the swaps (routed, extracted)"
+eco_report $report_file "slice VT ECO, before the swaps (routed, extracted)"
 
 # Swap the cells of the worst paths, a round at a time
 set swapped 0
@@ -122,7 +102,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 puts "slice_eco_vt: $swapped cells swapped to SLVT, $refused refused for a different footprint"
-slice_eco_vt_report "after $swapped swaps to SLVT, $refused refused"
+eco_report $report_file "slice VT ECO, after $swapped swaps to SLVT, $refused refused"
 
 orfs_write_db $eco_out
 file copy -force $eco_out $::env(RESULTS_DIR)/5_route.odb

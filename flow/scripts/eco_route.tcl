@@ -1,0 +1,166 @@
+# Procedures of a timing ECO on a routed database, for both levels
+#
+# An ECO reads the routed and filled database with the extraction that
+# eco_extract.tcl wrote in a session of its own, repairs it, legalizes
+# only the new and resized cells, removes the wires of the nets whose pins
+# changed or moved, and routes them again. Hook scripts are sourced inside
+# a procedure, so the shared state is global.
+
+# Read one extraction for every corner
+proc eco_read_spef {spef} {
+  if {![file exists $spef]} {
+    error "eco_route: no extraction at $spef, run eco_extract.tcl first"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Append worst slack and total negative slack at each corner to a report
+proc eco_report {report_file title} {
+  set channel [open $report_file a]
+  puts $channel $title
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      puts $channel [format "scene %s %s worst slack %.1f tns %.1f" $corner $side \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  close $channel
+}
+
+# Master and location of every instance, to find what the repair changed
+proc eco_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
+}
+
+# Legalize only the new and resized cells
+# Unchanged placed cells are locked around the legalization and placed
+# again after it.
+proc eco_legalize {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Remove the wires of every net on a new, resized or moved cell
+# Returns the number of changed cells and of nets that lost their wires.
+proc eco_unroute {block before} {
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return [list $changed $destroyed]
+}
+
+# Route the removed wires with the flow's router settings
+# A detailed route on a routed block can stop with DRT-1231 (a pin without
+# an access point) on a net that was not touched. The route is then tried
+# once more with every signal wire removed and the guides kept.
+proc eco_detailed_route {block drc_report} {
+  set route_args [list -output_drc $drc_report -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco_route: detailed route stopped ($message), routing every signal net again"
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "eco_route: wires of $destroyed nets removed"
+    detailed_route {*}$route_args
+  }
+}
+
+# Repair slew and load, then setup and hold at both corners
+# Returns the snapshot of the cells before the repair. The tree stages of
+# both levels needed more hold buffers than the resizer's default share of
+# 20% of the instances.
+proc eco_repair {block} {
+  set before [eco_snapshot $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper -max_buffer_percent 40
+  return $before
+}
+
+# Legalize and route the repair, put the fill back, write the database as
+# 5_4_eco.odb and 5_route.odb, then extract it and report
+# Extraction rewrites the database's wires, so it runs only after the
+# database is written.
+proc eco_finish {block before name report_file} {
+  eco_legalize $block $before
+  lassign [eco_unroute $block $before] changed destroyed
+  puts "${name}_eco: $changed new or changed cells, wires of $destroyed nets removed"
+  global_route -end_incremental
+  eco_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if {![design_is_routed]} {
+    error "${name}_eco: the design has unrouted nets after the ECO"
+  }
+
+  set eco_out $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_db $eco_out
+  file copy -force $eco_out $::env(RESULTS_DIR)/5_route.odb
+  puts "${name}_eco: wrote $eco_out and 5_route.odb"
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+  write_spef $spef
+  eco_read_spef $spef
+  eco_report $report_file "$name ECO, after the repair (routed, extracted), $changed cells changed"
+  report_check_types -max_slew -max_capacitance -violators >> $report_file
+}
