@@ -678,3 +678,54 @@ exceeds what the global route's parasitics showed. It is not adopted:
 the slice's views, GDS and sign-off remain slice-route-7's, which the top
 is built with. The repair needs a slew margin against the detailed
 route's detours and a route that converges.
+
+Run slice-route-9 (adopted)
+---------------------------
+
+The build folder was lost with the machine, so slice-route-9 rebuilt the
+slice from the committed flow of commit 7827e1a (with the ECO scripts of
+the commits after it, whose procedures do the same), on eight threads
+through the tree and six for the route: ``make slice-place``,
+``make slice-cts``, ``make slice-finish``, ``make slice-abstract``. The
+change against slice-route-7 is a slew, load and fanout repair after the
+tree stage splits the clock gates and the scan chains are restitched
+(``repair_design -slew_margin 20 -cap_margin 10`` in
+``flow/scripts/slice_cts_post.tcl``): on placement parasitics it found 13
+slew misses and inserted 26 buffers in 13 nets. The tree's hold repair
+then inserted 904 buffers for 580 endpoints; setup +3.7 ps, hold
++14.9 ps.
+
+Global route: on its parasitics before repair, setup -308.1 ps and 162
+pins over the slew limit; after the setup repair -6.4 ps, and 138 pins
+over the slew limit, the worst 669 ps at ``g_bank[2].u_bank.row3_sum[0]``.
+The placement estimate that the tree stage's repair reads sees few of
+these; the global route's detours at the column mouths make them.
+
+Detailed route: 20 passes in 61 minutes on six threads (peak 13 GB),
+ending with 6 violations, all in one spot at the east column's mouth
+(x 84.6 to 85.0 um, y 88.1 to 89.5 um, where slice-route-7's one marker
+also lay): two shorts (M2 and M4) and four end-of-line rules on M4.
+
+The SLVT ECO swapped 61 cells (setup -52.6 ps before, +0.8 ps after at
+SS on the extraction; hold +22.0 ps at SS and +3.6 ps at FF). The final
+report gives 28,039 standard cells, 45.6% utilization, 13.9% SLVT,
+setup +0.83 ps, and 237 pins over the slew limit (slice-route-7: 304).
+The clock tree's mean arrival at SS is 182.0 ps with a spread of 33.3 ps
+(fast: 121.2 ps, 37.9 ps).
+
+A repair of the six markers was tried in the ECO stage and dropped:
+removing the wires of the five nets that the markers name and routing
+them again stopped on ``DRT-1231`` (no access point) at the scan enable
+input of ``u_retry_queue.g_entry[11].entry_key[2]``, a net that was not
+touched, with and without the fill cells; with that net's wires removed
+too, the route stayed at 140 violations from its fifth pass on, and the
+run was stopped. The ECO's detailed route now removes the wires of the
+net that ``DRT-1231`` names and tries again, up to ten times, before it
+routes every net again (``flow/scripts/eco_route.tcl``).
+
+The top's placement, tree and route (top-route-4) read this run's views
+of the tree stage (``SLICE_ABSTRACT_STAGE=4_cts``, in
+``build/agg_slice_cts``). Their timing views differ from the routed
+ones, and so does the LEF: the routed slice obstructs M1 to M4 from
+y = 0.139 um, the tree stage's from y = 2.137 um, because the routed
+slice has wires in the 2 um below its rows.

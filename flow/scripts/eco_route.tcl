@@ -97,8 +97,9 @@ proc eco_unroute {block before} {
 
 # Route the removed wires with the flow's router settings
 # A detailed route on a routed block can stop with DRT-1231 (a pin without
-# an access point) on a net that was not touched. The route is then tried
-# once more with every signal wire removed and the guides kept.
+# an access point) on a net that was not touched. That net's wires are
+# then removed too and the route is tried again, up to ten times; after
+# that, every signal wire is removed and the guides kept.
 proc eco_detailed_route {block drc_report} {
   set route_args [list -output_drc $drc_report -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
@@ -107,19 +108,39 @@ proc eco_detailed_route {block drc_report} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco_route: detailed route stopped ($message), routing every signal net again"
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  set messages $::env(REPORTS_DIR)/eco_detailed_route_messages.txt
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    if {![catch {tee -file $messages [list detailed_route {*}$route_args]} message]} {
+      return
     }
-    puts "eco_route: wires of $destroyed nets removed"
-    detailed_route {*}$route_args
+    set channel [open $messages r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+      error "eco_route: detailed route stopped ($message)"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "eco_route: detailed route stopped on $inst_name/$pin_name, which the design does not have"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      break
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco_route: detailed route stopped on $inst_name/$pin_name, wires of [$net getName] removed"
   }
+  puts "eco_route: detailed route stopped, routing every signal net again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco_route: wires of $destroyed nets removed"
+  detailed_route {*}$route_args
 }
 
 # Repair slew and load, then setup and hold at both corners

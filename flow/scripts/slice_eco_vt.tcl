@@ -5,7 +5,11 @@
 # SS to their SLVT flavour. It does not extract, because extraction
 # rewrites the wires of the database that this stage writes.
 # The ASAP7 flavours of a cell share width and pin shapes, which the script
-# checks for each swap, so no wire changes and no cell moves. The ECO that
+# checks for each swap, so no wire changes and no cell moves. Routing
+# again the nets of the detailed route's last six markers (slice-route-9)
+# stopped on DRT-1231 at an untouched scan enable net, and with that net
+# rerouted too the route stayed at 140 violations, so the markers are left
+# to the route. The ECO that
 # inserts buffers (slice_eco.tcl) re-routed the whole slice in its detailed
 # route in slice-route-6 and was stopped. The result is written as
 # 5_4_eco.odb and as 5_route.odb, which the final stage reads.
