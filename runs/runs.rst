@@ -364,3 +364,43 @@ Runs
      - drc fails in 20 judged rules (447 of 2,232 windows); about 7,950 router-rule markers
      - 82,376 placed cells
      - top_route.rst
+   * - slice-route-9
+     - agg_slice
+     - GDS, rebuilt on a new machine with slew repair after the tree (adopted)
+     - +0.8 ps at SS (ECO)
+     - 0
+     - +3.6 ps at FF (flow)
+     - 0
+     - 6 after 20 detailed-route passes (2 shorts)
+     - 28,039 cells, 45.6%
+     - slice_route.rst
+   * - top-route-4
+     - rorqual_agg
+     - GDS, RTL of 7827e1a (slice reset cleared), ten detailed-route passes, on the slice's tree-stage views
+     - -132.0 ps (final report)
+     - -6.2 ns
+     - -76.7 ps, -28.7 ns (final report)
+     - 0
+     - 166 after ten passes (162 Rect Only on the clock trunk)
+     - 95,226 cells at global route
+     - top_route.rst
+   * - slice-signoff-9
+     - agg_slice
+     - whole sign-off run on slice-route-9 (SIGNOFF OPEN: routing, lvs, electrical)
+     - +0.8 ps at SS
+     - 0
+     - +3.6 ps at FF
+     - 
+     - 6 router markers, 2 shorts; drc passes
+     - cell area 4,556.7 um2
+     - slice_route.rst
+   * - top-signoff-2
+     - rorqual_agg
+     - partial sign-off run on top-route-4 (gatesim, crossings, slack, clocks, electrical, routing, lvs)
+     - -131.7 ps at SS
+     - -6.2 ns
+     - -80.7 ps at FF
+     - 
+     - 166 router markers, 1 short
+     - 
+     - top_route.rst

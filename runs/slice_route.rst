@@ -683,8 +683,9 @@ Run slice-route-9 (adopted)
 ---------------------------
 
 The build folder was lost with the machine, so slice-route-9 rebuilt the
-slice from the committed flow of commit 7827e1a (with the ECO scripts of
-the commits after it, whose procedures do the same), on eight threads
+slice from the committed flow of commit f143c12 (the repair after the
+tree came in commit 7827e1a; the ECO's shared procedures of f143c12 do
+what slice-route-7's scripts did), on eight threads
 through the tree and six for the route: ``make slice-place``,
 ``make slice-cts``, ``make slice-finish``, ``make slice-abstract``. The
 change against slice-route-7 is a slew, load and fanout repair after the
@@ -729,3 +730,15 @@ of the tree stage (``SLICE_ABSTRACT_STAGE=4_cts``, in
 ones, and so does the LEF: the routed slice obstructs M1 to M4 from
 y = 0.139 um, the tree stage's from y = 2.137 um, because the routed
 slice has wires in the 2 um below its rows.
+
+Sign-off. A first whole run beside the top's detailed route lost its
+simulator compiles to the kernel for want of memory, and was run again
+alone with the top's final stage: ``signoff run -j 3 --record
+signoff/agg_slice.toml`` says SIGNOFF OPEN, 24 checks passing, open on
+routing (the 6 markers), lvs (their 2 shorts) and electrical (slew over
+320 ps on 237 pins at SS, 62 at TT, 54 at FF). Mutants 93.3%, control
+mutants 70.0% (at the limit; survivors ``agg_bank.sv:138`` advance stuck
+at 0 and ``agg_round_robin.sv:18`` above[2] stuck at 1), coverage 99.7%
+of lines and 98.9% of branches, power 17.4 mW, IR drop 0.445%, setup
++0.8 ps, hold +3.6 ps.
+

@@ -502,3 +502,88 @@ states; and drc, with markers in 20 judged rules around the centre column
 and the north band (410 M4 bends, 440 M4 spacing, 204 M5 bends, cut
 spacing on V3 to V6). Open, as in the partial runs: size, routing, ir,
 lvs, slack, clocks, electrical, sdc and levels.
+
+Run top-route-4: the slice reset fix, rebuilt on a new machine
+--------------------------------------------------------------
+
+The build folder was lost with the machine. top-route-4 rebuilt the top
+from the RTL of commit 7827e1a, in which the slices' reset register
+``slice_rst_n`` has an asynchronous clear by ``rst_core_n`` (the reason
+given: the gate-level simulation of top-signoff-1, read as stopping every
+test at the first clock edge; that reading was wrong, see below). Synthesis merges it with the port synchronizer's third stage
+(``u_port_reset_sync.sync_rst_n``), which has the same data, clock and
+clear. Synthesis gave 62,047 cells, 57,507 of them logic cells without
+buffers and ties. The flow is that of commit 8551723 with ten detailed
+route passes (commit fd4639a's ``route.mk``); placement, tree and route
+read the views of slice-route-9's tree stage (``build/agg_slice_cts``),
+and the final stage merged slice-route-9's routed GDS.
+
+Commands: ``make -f flow/rorqual_agg.mk top-grt
+TOP_SLICE_VIEWS=build/agg_slice_cts TOP_THREADS=8``, then the stock
+flow's ``route`` (twelve threads) and ``finish`` targets with the same
+settings and ``TOP_SLICE_GDS`` set to the routed slice's GDS, as the
+recipes of ``top-route`` and ``top-final`` run them. The ECO stage
+(``top-eco``, commit 5786ba2) was not run, for want of time; a first
+detailed route, on eight threads beside the slice's ECO, was killed by the
+kernel for want of memory after 51 minutes (peak 35.7 GB).
+
+Placement took about 10 minutes on eight threads (global placement 7.3),
+with setup -37.6 ps on one endpoint on placement parasitics. Tree stage:
+slice pins at 622.9 ps, target for the top's registers 804.9 ps; the
+centre tree (11,027 registers) took two delay stages, west_0 three, the
+others none; local trees at SS from 777.1 to 834.7 ps. Repair: 12,319
+hold buffers for 10,349 endpoints, hold -32.1 ps (``RSZ-0064``), setup
++1.0 ps.
+
+Global route: no overflow after its extra passes; before repair setup
+-311.8 ps and hold -89.1 ps; ``repair_design`` inserted 562 buffers in
+384 nets, and the setup repair reached 0.0 ps; hold -89.1 ps
+(-35.2 ns). The slice clock pins are reached at about 577 ps at SS on
+these parasitics (u_slice_0), and the top's registers from 455 to 867 ps.
+
+Detailed route: ten passes on twelve threads in 72 minutes (peak 36 GB)::
+
+   46712, 11033, 9510, 849, 278, 209, 193, 175, 166, 166
+
+Of the 166 left, 162 are ``Rect Only`` markers on M4 and M5 at bends of
+the clock trunk's double-width wires (``clk_core_trunk_*``,
+``clk_core_*_repeat``), which the router does not remove; three are
+end-of-line keep-outs and one a metal spacing.
+
+Final stage, on the extraction with the tree stage's slice views: setup
+-132.0 ps (-6.2 ns), the worst at ``u_merge_sum.pair_sum[14]`` and at the
+slices' ``cfg_probe_limit`` inputs, and hold -76.7 ps (-28.7 ns), against
+-131.6 ps and -165.6 ps in top-route-3.
+
+Partial sign-off run on top-route-4 (``signoff run -j 3 --only
+gatesim,crossings,slack,clocks,electrical,routing,lvs --out
+build/signoff/rorqual_agg_partial``), with slice-route-9's routed views:
+
+- crossings failed once, because the reset entry named ``slice_rst_n*``,
+  which synthesis had merged away; with the entry corrected it passes
+  (``--only crossings``, separate run).
+- slack open: setup -131.7 ps at SS (270 endpoints, -6.2 ns), worst
+  ``u_merge_sum.events_q[23]`` to ``u_merge_sum.pair_sum[14]``; hold
+  -75.6 ps at SS (217 endpoints), -78.6 ps at TT (937) and -80.7 ps at FF
+  (2,098, -35.7 ns), mostly scan inputs of the crossbar's lane queues.
+- electrical open: slew over 320 ps on 1,304 pins at SS (worst 894 ps),
+  358 at TT, 289 at FF; one pin 0.8 fF over its capacitance limit.
+- routing open: the 166 markers above, and no open or short of its own.
+- lvs open: 1 short, ``net28007`` to ``net28009`` inside ``u_slice_3``,
+  where the routed slice's LEF obstructs M1 to M4 from y = 0.139 um and
+  the tree stage's LEF, on which the top was routed, from y = 2.137 um.
+- gatesim open: every test fails on the slice's assertion at
+  ``rtl/agg_retry_queue.sv:229`` in ``u_slice_1`` at ``[1000]``, on both
+  netlists, from all four start states. The simulation's unit is 1 ns
+  (``--timescale 1ns/1ps``), so the stop is at 1,000 ns, long after the
+  bench's reset (asserted at 0.2 ns, released eight cycles later), and
+  not at the first clock edge, as top-signoff-1's record read it. The
+  asynchronous clear of ``slice_rst_n`` therefore does not change the
+  result; the cause of the mismatch between the netlists and the RTL,
+  which passes, is not found.
+
+Own checks on top-route-4 with slice-route-9: ``make flat-timing`` fails
+with setup -135.9 ps and hold -77.0 ps at SS, setup +180.3 ps and hold
+-81.8 ps at FF (through the slice pins -46.3 ps); ``make clock-hierarchy``
+fails with insertion 938.0 ps and skew 162.0 ps at SS (top-route-2:
+999.1 ps and 212.0 ps).

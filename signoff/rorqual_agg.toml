@@ -40,8 +40,8 @@ reason = "scan flops are swapped in and the chains stitched after synthesis, so 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.*", "u_port_reset_sync.*", "u_core_seen_sync.*", "slice_rst_n*"]
-reason = "asynchronous core reset, asserted at once and released through two-stage synchronizers in clk_core (u_core_reset_sync, and u_port_reset_sync with a third stage for the stream handshakes) and in clk_reg (u_core_seen_sync, which holds the register port while the core is in reset); the slices' reset register slice_rst_n is cleared by it at once and takes the synchronized reset as its data"
+to = ["u_core_reset_sync.*", "u_port_reset_sync.*", "u_core_seen_sync.*"]
+reason = "asynchronous core reset, asserted at once and released through two-stage synchronizers in clk_core (u_core_reset_sync, and u_port_reset_sync with a third stage for the stream handshakes) and in clk_reg (u_core_seen_sync, which holds the register port while the core is in reset); the slices' reset register slice_rst_n, cleared by it at once with the synchronized reset as its data, is the same register as u_port_reset_sync's third stage, with which synthesis merges it"
 
 [[crossing]]
 scheme = "reset"

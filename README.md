@@ -11,57 +11,63 @@ placement scripts.
 
 ![Routed slice](runs/agg_slice_route.png)
 
-The routed slice (slice-route-6's route, finished again in slice-route-7):
-four SRAMs on the south edge in two facing pairs, the bank pipelines in the
-columns between them and the shared logic across the north. The top's
-cell density after placement and after its route (top-route-2) is in
-`runs/rorqual_agg_place.png` and `runs/rorqual_agg_route.png`, both drawn by
-`flow/scripts/top_image.tcl` (the second from `6_final.odb`, with
-`TOP_IMAGE_ODB` and `TOP_IMAGE` set); the hold buffers fill the centre
-column's north end.
+The routed slice (drawn from slice-route-6's route, finished again in
+slice-route-7; slice-route-9 has the same floorplan): four SRAMs on the
+south edge in two facing pairs, the bank pipelines in the columns between
+them and the shared logic across the north. The top's cell density after
+placement and after its route (top-route-2) is in
+`runs/rorqual_agg_place.png` and `runs/rorqual_agg_route.png`, both drawn
+by `flow/scripts/top_image.tcl` (the second from `6_final.odb`, with
+`TOP_IMAGE_ODB` and `TOP_IMAGE` set). The pictures have not been drawn
+again from slice-route-9 and top-route-4.
 
 ## Targets and results
 
 Figures come from the runs that each row names, all recorded in
-`runs/runs.rst`, on the RTL of commit dfb3bb1, which is unchanged since.
-The slice's figures come from slice-route-7 (flow of commit 1387a64), whose
-sign-off run is in `runs/signoff.csv`. The top's come from top-grt-4 and
-the runs after it (flow of commit e9e7e04). The design is not signed
-off: the slice's sign-off run is open on one routing marker and on slew,
-and the top's first whole sign-off run (`signoff run -j 2 --record` on top-route-2, flow of commit e9e7e04 with the crossings of commit 51732a3) ends SIGNOFF FAIL: 18 checks pass; gatesim and drc fail; size, routing, ir, lvs, slack, clocks, electrical, sdc and levels stay open. top-route-3 (flow of commit 8551723: the centre tree on a trunk branch, slew and setup repair after global route, five detailed-route passes) reached GDS with 433 detailed-route violations against 8,775, but its final report gives setup -131.6 ps and hold -165.6 ps, and no sign-off run has read it yet (`runs/top_route.rst`).
+`runs/runs.rst`. The RTL is that of commit 7827e1a: the RTL of dfb3bb1
+with one change at the top (`slice_rst_n` cleared by `rst_core_n`, see
+the RTL freeze below). The build was lost with the machine and rebuilt:
+the slice's figures come from slice-route-9 (flow of commit f143c12),
+whose whole sign-off run (`signoff run -j 3 --record`) says SIGNOFF OPEN
+on routing, lvs and electrical and is in `runs/signoff.csv`. The top's
+come from top-route-4 (flow of commit fd4639a, laid out on the views of
+slice-route-9's tree stage, ECO stage not run), read by a partial
+sign-off run (`--only gatesim,crossings,slack,clocks,electrical,routing,lvs`)
+and by the project's flat checks; the top's last whole sign-off run is
+still that of top-route-2 (SIGNOFF FAIL, `runs/top_route.rst`). The
+design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | core 1.0 GHz | slice: +2.3 ps setup at SS in its sign-off run (slice-route-7, after 56 swaps to SLVT on the routed database). Top: +3.7 ps after its tree on placement parasitics, -47.7 ps and -60.7 ps in all after the setup repair on global-route parasitics (top-grt-4); on its routed extraction at SS -129.7 ps (sign-off, 425 endpoints) and -133.6 ps flat (top-route-2) | runs/slice_route.rst, runs/top_route.rst |
-| Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,939 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (bench run workload, RTL of dfb3bb1) | signoff bench |
-| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,002 routed. Top 62,461 at synthesis, 3.7 times the estimate, 93,990 after global route (top-grt-4) | runs/top_place.rst |
-| SLVT share | at most 35% of cells | slice 13.8% routed (slice-route-7), top 14.1% at synthesis | |
-| Slice utilization | 53% | 45.5% routed in a 129.87 um outline (slice-route-7); 53% would take 124.02 um (specification, Slice outline) | runs/slice_route.rst |
-| Channels between slices | at most 10 um | 9.67 um (top floorplan of top-grt-3) | |
+| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top: +1.0 ps after its tree on placement parasitics, 0.0 ps after the setup repair on global-route parasitics; on its routed extraction at SS -131.7 ps (partial sign-off, 270 endpoints) and -135.9 ps flat (top-route-4) | runs/slice_route.rst, runs/top_route.rst |
+| Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,939 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (bench run workload, RTL of 7827e1a) | signoff bench |
+| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,039 routed (slice-route-9). Top 62,047 at synthesis (57,507 logic cells without buffers and ties), 95,226 after global route (top-route-4) | runs/top_route.rst |
+| SLVT share | at most 35% of cells | slice 13.9% routed (slice-route-9), top 14.2% at synthesis | |
+| Slice utilization | 53% | 45.6% routed in a 129.87 um outline (slice-route-9); 53% would take 124.02 um (specification, Slice outline) | runs/slice_route.rst |
+| Channels between slices | at most 10 um | 9.67 um (top floorplan of top-grt-3, unchanged since) | |
 | Routing layers | slices M1 to M5, top M1 to M7, M8 and M9 power | flow settings, checked on the placed slice by `scripts/check_floorplan.tcl` | |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% on cells and nets, 10% on SRAMs | in the constraints of both levels, and read by the slice's sign-off run | |
-| I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in its sign-off run; the top's are read by its sign-off run (sdc check, top-route-2) | |
-| Hold | met at SS and FF | slice: +6.7 ps at FF in its sign-off run (slice-route-7); top: -52.8 ps and -5.7 ns after its tree's repair (11,965 hold buffers), -128.8 ps and -44.1 ns on global-route parasitics (top-grt-4); routed: -119.1 ps at SS, -178.8 ps at FF (sign-off), -119.0 ps flat at SS (top-route-2) | runs/slice_route.rst, runs/top_route.rst |
-| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 181.6 ps mean and 47.4 ps spread at SS, routed (slice-route-7). Top: trunk to the slice pins 626.3 ps on placement parasitics, local trees lengthened to 808.3 ps (top-grt-3); from the port across both routed levels: insertion 999.1 ps and skew 212.0 ps at SS (`make clock-hierarchy`, top-route-2). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
-| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.447% (sign-off run of slice-route-7); top 3.17% on VDD and 3.50% on VSS against 2.0% (sign-off, top-route-2) | |
-| Power | each SRAM at 4 mW | slice 17.4 mW on the workload, 11.3 mW in its four SRAMs (slice-route-7); the top's power check passes on its workload (top-route-2, each slice counted at 17.43 mW) | |
+| I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in its sign-off run (slice-route-9); the top's are read by its sign-off run (sdc check, top-route-2) | |
+| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run (slice-route-9); top: -32.1 ps after its tree's repair (12,319 hold buffers), -89.1 ps on global-route parasitics; routed: -75.6 ps at SS and -80.7 ps at FF (partial sign-off), -77.0 ps at SS and -81.8 ps at FF flat (top-route-4) | runs/slice_route.rst, runs/top_route.rst |
+| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS, routed (slice-route-9). Top: slice pins at 622.9 ps on placement parasitics, local trees lengthened to about 805 ps (top-route-4's tree stage); from the port across both routed levels: insertion 938.0 ps and skew 162.0 ps at SS (`make clock-hierarchy`, top-route-4). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
+| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.445% (sign-off run of slice-route-9); top 3.17% on VDD and 3.50% on VSS against 2.0% (sign-off, top-route-2; not read on top-route-4) | |
+| Power | each SRAM at 4 mW | slice 17.4 mW on the workload (slice-route-9); the top's power check passed on its workload in top-route-2 (each slice counted at 17.43 mW) | |
 
 ## Status
 
 Sign-off so far:
 
-| Check | agg_slice (slice-route-7, full run) | rorqual_agg |
+| Check | agg_slice (slice-route-9, whole run, SIGNOFF OPEN) | rorqual_agg (top-route-4, partial run; others from top-route-2's whole run) |
 |---|---|---|
-| lock, design, bench, coverage, mutants | pass (mutants 93.3%; coverage lines 99.7%, branches 98.9%) | pass in the top's first whole run (top-route-2): mutants 90.0% (control 95.0%), coverage lines 99.9%, branches 99.3% |
-| corners, parasitics, constrained, exceptions, crossings, power, equiv, rtl, grid, macros, placement, structure, goals | pass | pass in the whole run (crossings with the `[[crossing]]` entries of the reset synchronizers, the register bridge's handshake and held words, and the scan input in func mode) |
-| slack | pass | open: setup -129.7 ps at SS, hold -178.8 ps at FF |
-| clocks, sdc | pass | open: port registers up to 81.6 ps from their mean arrival (limit 50); the locked limits' ECO-mode entries |
-| gatesim | pass | fail: every test stops at the first clock edge on the slice's assertion, because the top's `slice_rst_n` register has no reset of its own (RTL fix listed in `signoff/pending`) |
-| ir, size | pass | open: 3.50% drop on VSS (limit 2.0%); 57,890 logic cells (limit 51,000) |
-| drc, lvs | pass | drc fails (markers in 20 judged rules around the centre column, on 447 of 2,232 windows); lvs open on 522 shorts, both from the route cut to three passes |
-| routing | open: one M3 spacing marker that the detailed route left | open: about 7,950 router-rule markers |
-| electrical | open: slew over 320 ps on 304 pins at SS | open: slew over 320 ps on 2,966 pins at SS, 10 pins over their capacitance limit |
-| levels | not applicable | open: the slice's last whole run says FAIL (its mutants check killed for want of memory) |
+| lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18`; coverage lines 99.7%, branches 98.9%) | pass in top-route-2's whole run (mutants 90.0%, control 95.0%); bench passes on the RTL of 7827e1a |
+| corners, parasitics, constrained, exceptions, crossings, power, equiv, rtl, grid, macros, placement, structure | pass | crossings pass on top-route-4 (`--only crossings`, with the reset entry that no longer names `slice_rst_n`); the others passed in top-route-2's whole run and have not read top-route-4 |
+| size, ir, drc, clocks, sdc | pass | from top-route-2's whole run: size open (57,890 logic cells against 51,000; 57,507 at synthesis of the RTL of 7827e1a), ir open (3.50% on VSS against 2.0%), drc fails (markers in 20 judged rules on 447 of 2,232 windows), clocks open (port registers up to 81.6 ps from their mean arrival against 50 ps), sdc open (the locked limits' ECO-mode entries) |
+| slack | pass (+0.8 ps setup at SS, +3.6 ps hold at FF) | open: setup -131.7 ps at SS, hold -80.7 ps at FF (2,098 endpoints) |
+| gatesim | pass | open: every test stops on the slice's assertion at 1,000 ns, long after reset, on both netlists; the RTL passes; cause not found (`signoff/pending`) |
+| lvs | open: 2 shorts, from the route's markers | open: 1 short inside `u_slice_3`, from routing on the tree stage's slice LEF |
+| routing | open: 6 markers in one spot at the east column's mouth | open: 166 markers, 162 of them Rect Only at bends of the clock trunk's double-width wires |
+| electrical | open: slew over 320 ps on 237 pins at SS | open: slew over 320 ps on 1,304 pins at SS, 1 pin over its capacitance limit |
+| levels | not applicable | open: the slice's whole run says OPEN |
 | `signoff run --early` | pass on the placed slice | on the synthesized top, with one row in `signoff/pending` for the locked limits' ECO mode |
 
 The project's own checks:
@@ -70,15 +76,22 @@ The project's own checks:
 |---|---|---|
 | scan flush through every chain | `make scan-flush` | passes on the placed slice (2 chains of 3,030) and on the placed top with the slices as shift registers (20 chains); `make scan-flush-bad` fails as it must |
 | four-state reset in Icarus | `make four-state` | passes on a Yosys netlist of the RTL, because Icarus 13 cannot read some indexed selects of the RTL (`rtl/agg_output_stage.sv` among them); the netlist's muxes treat X differently from the RTL's if statements; `make four-state-bad` fails as it must |
-| flat timing across the hierarchy | `make flat-timing` | fails on top-route-2 with slice-route-7: setup -133.6 ps and hold -119.0 ps at SS; at FF setup +158.1 ps and hold -178.8 ps; `make flat-timing-bad` fails as it must |
-| clock insertion and skew from the port | `make clock-hierarchy` | fails on top-route-2 with slice-route-7: insertion 999.1 ps (limit 590), skew 212.0 ps (limit 100) at SS |
+| flat timing across the hierarchy | `make flat-timing` | fails on top-route-4 with slice-route-9: setup -135.9 ps and hold -77.0 ps at SS; at FF setup +180.3 ps and hold -81.8 ps (through the slice pins -46.3 ps); `make flat-timing-bad` fails as it must |
+| clock insertion and skew from the port | `make clock-hierarchy` | fails on top-route-4 with slice-route-9: insertion 938.0 ps (limit 590), skew 162.0 ps (limit 100) at SS |
 | floorplan and scan targets | `make check-floorplan` | passes on the placed slice, fails on a spoiled copy |
 | bound on the clock trunk | `make trunk-bound` | 28.5 ps per 100 um at best on double-width M6 at SS, before derate (`runs/trunk_bound.txt`) |
 | slice LEF's M5 strip | `tclsh flow/scripts/slice_lef_strip.tcl LEF` | run by every abstract step; refuses a LEF whose M5 obstruction is already a strip |
 
-RTL freeze: the RTL of commit dfb3bb1, unchanged through this pass, is
-frozen. From here an RTL change needs a reason from a report, a review or
-a failing test.
+RTL freeze: the RTL of commit dfb3bb1 was frozen after the first pass.
+It has changed once since, in commit 7827e1a: the top's `slice_rst_n`
+register gets an asynchronous clear by `rst_core_n` (synthesis merges it
+with the port synchronizer's third stage). Its reason was top-route-2's
+gate-level simulation, read then as stopping at the first clock edge on
+unset slice state; that reading was wrong (the stop is at 1,000 ns, long
+after reset), and the change does not alter the result. It is kept: the
+slices now enter reset at once with the core reset, as the other
+synchronized resets do. From here an RTL change needs a reason from a
+report, a review or a failing test.
 
 Work that is closed:
 
@@ -87,53 +100,50 @@ Work that is closed:
 - the reference model, the hash check and the performance model, which set the
   lane-queue depth (8, with row combining), the link credits (8) and the retry
   depth (16),
-- the RTL of both levels at full size, and the testbench, whose twelve runs
-  pass on the RTL,
-- the flow of both levels through global route, with floorplans, macro
-  and pin placement, power grids, scan flop replacement and chain stitching,
-  clock trunk and local trees,
-- the slice routed to GDS with its timing ECO, and its full sign-off run
-  (slice-route-7), open only on one routing marker and on slew,
+- the RTL of both levels at full size, and the testbench, whose runs pass
+  on the RTL,
+- the flow of both levels to GDS, with floorplans, macro and pin
+  placement, power grids, scan flop replacement and chain stitching, clock
+  trunk and local trees, repair after the tree and after global route, and
+  a timing ECO stage on the routed database at each level,
+- the slice routed to GDS with its timing ECO, and its whole sign-off run
+  (slice-route-9), open on routing, lvs and electrical,
 - CI as described below.
 
 Work that is open:
 
-- The top's route and timing: top-route-3 (`build/rorqual_agg_v3`, flow of
-  commit 8551723) ended its five detailed-route passes at 433 violations,
-  with setup -131.6 ps and hold -165.6 ps in its final report; it has not
-  been signed off (`signoff run ... -D top_work=build/rorqual_agg_v3`).
-  Hold is not repaired after global route (the repair there placed 78
-  buffers in 8 minutes against 4,827 failing endpoints), and the
-  extracted routes lose about 120 ps of setup against the global route's
-  estimate. The top's first whole sign-off run (top-route-2) fails
-  gatesim and drc and is open on size, routing, ir, lvs, slack, clocks,
-  electrical, sdc and levels, each in `signoff/pending`.
-- The top's gate-level simulation: `slice_rst_n` in `rtl/rorqual_agg.sv`
-  has no reset, so from a start state of 1 the slices leave reset for one
-  cycle with their registers unset and the slice's assertion stops every
-  test. The fix is an RTL change (an asynchronous clear by `rst_core_n`),
-  which calls for the top to be synthesized and laid out again.
-- The slice's slew: 304 pins over 320 ps at SS, among them the test
-  enables of split clock gates; slew and load are not repaired after the
-  tree stage splits the gates. The ECO that repaired them on the routed
-  slice did not converge in its detailed route. The one routing marker
-  (M3 spacing to VSS) is the detailed route's own leftover.
-- The clock insertion. The top's trunk takes 626.3 ps to the slice pins on
-  placement parasitics and the slice's routed tree 181.6 ps, about 808 ps
-  against 590 ps. In this floorplan a double-width trunk is bounded at
-  about 590 ps, so the limit is not expected to be met
-  (`runs/top_clock.rst`).
-- The top's hold: the centre tree's delay came from buffers and the outer
-  trees' from the trunk's wires, so at FF they parted by up to 240 ps; the
-  centre tree now hangs from a trunk branch (top-cts-5), but top-route-3
-  still misses hold by 165.6 ps in its final report, and scan chains
-  stitched by location cross between the local trees.
-- The slice's slew repair after global route (`SLICE_GRT_DESIGN=1`,
-  slice-route-8, not adopted) left 81 slew misses but 18 routing
-  violations.
-- The top's own logic is 62,461 cells at synthesis, 3.7 times its estimate
+- The top's gate-level simulation: every test stops on the slice's
+  row-accounting assertion (`rtl/agg_retry_queue.sv:229`) at 1,000 ns on
+  the top's synthesized and final netlists, while the RTL passes; the
+  cause is not found.
+- The top's timing: top-route-4 misses setup by 131.7 ps and hold by
+  80.7 ps at FF on its extraction. The ECO stage on the routed database
+  (`make top-eco`, `flow/scripts/top_eco.tcl`) has not run yet. The top
+  was laid out on the views of the slice's tree stage; its next run
+  should read the routed slice's views, whose LEF also obstructs the 2 um
+  below the slice's rows (the one LVS short).
+- The top's route: 162 of its 166 markers are Rect Only at bends of the
+  clock trunk's double-width wires on M3 to M5, which the router does not
+  remove; the trunk's non-default rule needs to leave those layers or
+  those bends.
+- The top's whole sign-off run on top-route-4, with drc and ir, which
+  have not read it.
+- The slice's route: 6 markers (2 shorts) in one spot at the east
+  column's mouth; rerouting their nets in the ECO stage did not converge.
+- The slice's slew: 237 pins over 320 ps at SS, most of them made by the
+  global route's detours at the column mouths, which the repair after the
+  tree does not see. The repair after global route (`SLICE_GRT_DESIGN=1`,
+  slice-route-8) left 81 slew misses but 18 routing violations.
+- The clock insertion: about 580 to 620 ps to the slice pins and 182 ps
+  inside the slice, against 590 ps. In this floorplan a double-width
+  trunk is bounded at about 590 ps, so the limit is not expected to be
+  met (`runs/top_clock.rst`).
+- The top's IR drop (3.50% against 2.0% in top-route-2), which needs a
+  denser grid at the clock root.
+- The top's own logic is 62,047 cells at synthesis, 3.7 times its estimate
   of 17,000, mostly in the gather buffers, the lane queues and the skid
-  buffer; the locked cell ceiling of 34,000 is not met.
+  buffer; the locked cell ceiling is not met.
+- The slice's two surviving control mutants, which need better tests.
 - The hand-off views and the ECO revision.
 
 The design is not signed off.
@@ -158,7 +168,7 @@ failed steps.
 | `make slice-place`, `make slice-abstract` | slice flow through placement, and its LEF and Liberty views |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-finish` | the slice's later stages: tree, global and detailed route, the timing ECO on the routed database (SLVT swaps in place; `SLICE_ECO=buffers` inserts buffers, `SLICE_ECO=0` skips it), and the final database with its GDS |
 | `make top-synth`, `make top-place` | top-level flow through synthesis or placement |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock trunk and trees, routing and GDS |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and trees, routing, the timing ECO on the routed database (`TOP_ECO=0` skips it) and GDS |
 | `make scan-flush`, `make four-state`, `make flat-timing`, `make clock-hierarchy` | the project's own checks; each has a `-bad` target that must fail. `FLAT_CONTINUE=1` reports the timing figures even where drivers lack parasitics, and the check still fails |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the own checks |
 | `make perf`, `make hash`, `make model-case` | performance model, hash check, testbench case from the reference model |
