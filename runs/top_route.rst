@@ -557,7 +557,8 @@ slices' ``cfg_probe_limit`` inputs, and hold -76.7 ps (-28.7 ns), against
 
 Partial sign-off run on top-route-4 (``signoff run -j 3 --only
 gatesim,crossings,slack,clocks,electrical,routing,lvs --out
-build/signoff/rorqual_agg_partial``), with slice-route-9's routed views:
+build/signoff/rorqual_agg_partial``, 52 minutes), with slice-route-9's routed views;
+it ends SIGNOFF FAIL on crossings alone:
 
 - crossings failed once, because the reset entry named ``slice_rst_n*``,
   which synthesis had merged away; with the entry corrected it passes
@@ -568,6 +569,10 @@ build/signoff/rorqual_agg_partial``), with slice-route-9's routed views:
   (2,098, -35.7 ns), mostly scan inputs of the crossbar's lane queues.
 - electrical open: slew over 320 ps on 1,304 pins at SS (worst 894 ps),
   358 at TT, 289 at FF; one pin 0.8 fF over its capacitance limit.
+- clocks open: port registers up to 62.7 ps from their mean arrival at
+  SS (62 of 1,316 over 50 ps; 222 in top-route-2), 55.9 ps at TT and
+  52.3 ps at FF, and clock slew 89.1 ps at TT on two pins of the clk_reg
+  tree (``u_reg_reset_sync.stage1``) against 60 ps.
 - routing open: the 166 markers above, and no open or short of its own.
 - lvs open: 1 short, ``net28007`` to ``net28009`` inside ``u_slice_3``,
   where the routed slice's LEF obstructs M1 to M4 from y = 0.139 um and

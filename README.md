@@ -32,7 +32,7 @@ whose whole sign-off run (`signoff run -j 3 --record`) says SIGNOFF OPEN
 on routing, lvs and electrical and is in `runs/signoff.csv`. The top's
 come from top-route-4 (flow of commit fd4639a, laid out on the views of
 slice-route-9's tree stage, ECO stage not run), read by a partial
-sign-off run (`--only gatesim,crossings,slack,clocks,electrical,routing,lvs`)
+sign-off run (`--only gatesim,crossings,slack,clocks,electrical,routing,lvs`, SIGNOFF FAIL on crossings alone, which passes with the corrected entry)
 and by the project's flat checks; the top's last whole sign-off run is
 still that of top-route-2 (SIGNOFF FAIL, `runs/top_route.rst`). The
 design is not signed off.
@@ -61,7 +61,8 @@ Sign-off so far:
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18`; coverage lines 99.7%, branches 98.9%) | pass in top-route-2's whole run (mutants 90.0%, control 95.0%); bench passes on the RTL of 7827e1a |
 | corners, parasitics, constrained, exceptions, crossings, power, equiv, rtl, grid, macros, placement, structure | pass | crossings pass on top-route-4 (`--only crossings`, with the reset entry that no longer names `slice_rst_n`); the others passed in top-route-2's whole run and have not read top-route-4 |
-| size, ir, drc, clocks, sdc | pass | from top-route-2's whole run: size open (57,890 logic cells against 51,000; 57,507 at synthesis of the RTL of 7827e1a), ir open (3.50% on VSS against 2.0%), drc fails (markers in 20 judged rules on 447 of 2,232 windows), clocks open (port registers up to 81.6 ps from their mean arrival against 50 ps), sdc open (the locked limits' ECO-mode entries) |
+| size, ir, drc, sdc | pass | from top-route-2's whole run: size open (57,890 logic cells against 51,000; 57,507 at synthesis of the RTL of 7827e1a), ir open (3.50% on VSS against 2.0%), drc fails (markers in 20 judged rules on 447 of 2,232 windows), sdc open (the locked limits' ECO-mode entries) |
+| clocks | pass | open: port registers up to 62.7 ps from their mean arrival at SS against 50 ps (62 of 1,316; 222 in top-route-2), clock slew 89.1 ps at TT on 2 pins of the clk_reg tree |
 | slack | pass (+0.8 ps setup at SS, +3.6 ps hold at FF) | open: setup -131.7 ps at SS, hold -80.7 ps at FF (2,098 endpoints) |
 | gatesim | pass | open: every test stops on the slice's assertion at 1,000 ns, long after reset, on both netlists; the RTL passes; cause not found (`signoff/pending`) |
 | lvs | open: 2 shorts, from the route's markers | open: 1 short inside `u_slice_3`, from routing on the tree stage's slice LEF |
