@@ -14,12 +14,12 @@ placement scripts.
 The routed slice (drawn from slice-route-6's route, finished again in
 slice-route-7; slice-route-9 has the same floorplan): four SRAMs on the
 south edge in two facing pairs, the bank pipelines in the columns between
-them and the shared logic across the north. The top's cell density after
-placement and after its route (top-route-2) is in
-`runs/rorqual_agg_place.png` and `runs/rorqual_agg_route.png`, both drawn
-by `flow/scripts/top_image.tcl` (the second from `6_final.odb`, with
-`TOP_IMAGE_ODB` and `TOP_IMAGE` set). The pictures have not been drawn
-again from slice-route-9 and top-route-4.
+them and the shared logic across the north. The top's cell density is in `runs/rorqual_agg_place.png` (after
+placement, top-route-2's run) and `runs/rorqual_agg_route.png` (the routed
+top-route-4, fill cells included), both drawn by
+`flow/scripts/top_image.tcl` (the second from `6_final.odb`, with
+`TOP_IMAGE_ODB` and `TOP_IMAGE` set). The slice's picture has not been
+drawn again from slice-route-9.
 
 ## Targets and results
 
