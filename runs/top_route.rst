@@ -584,8 +584,12 @@ it ends SIGNOFF FAIL on crossings alone:
   bench's reset (asserted at 0.2 ns, released eight cycles later), and
   not at the first clock edge, as top-signoff-1's record read it. The
   asynchronous clear of ``slice_rst_n`` therefore does not change the
-  result; the cause of the mismatch between the netlists and the RTL,
-  which passes, is not found.
+  result. The top's RTL bench binary (``build/signoff/bench_rorqual_agg``)
+  stops the same way when run with ``+verilator+rand+reset+2`` (seeds 1
+  and 7, line 229) or ``+verilator+rand+reset+1`` (all ones, line 230),
+  while the bench's own runs start from zeros. The cause is therefore in
+  the RTL: a register without reset, or a randomized X, whose start value
+  reaches the slices' row accounting. It is not found yet.
 
 Own checks on top-route-4 with slice-route-9: ``make flat-timing`` fails
 with setup -135.9 ps and hold -77.0 ps at SS, setup +180.3 ps and hold
