@@ -105,8 +105,9 @@ Work that is closed:
   on the RTL,
 - the flow of both levels to GDS, with floorplans, macro and pin
   placement, power grids, scan flop replacement and chain stitching, clock
-  trunk and local trees, repair after the tree and after global route, and
-  a timing ECO stage on the routed database at each level,
+  trunk and local trees, repair after the tree and after global route,
+  and the slice's timing ECO on the routed database (the top's ECO stage,
+  `make top-eco`, is written and has not run),
 - the slice routed to GDS with its timing ECO, and its whole sign-off run
   (slice-route-9), open on routing, lvs and electrical,
 - CI as described below.
