@@ -95,6 +95,33 @@ proc eco_unroute {block before} {
   return [list $changed $destroyed]
 }
 
+# Count the new, resized or moved cells
+proc eco_changed_count {block before} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Remove the wires of every signal net
+# Returns the number of nets that lost their wires.
+proc eco_unroute_all {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
 # Route the removed wires with the flow's router settings
 # A detailed route on a routed block can stop with DRT-1231 (a pin without
 # an access point) on a net that was not touched. That net's wires are
@@ -131,15 +158,7 @@ proc eco_detailed_route {block drc_report} {
     puts "eco_route: detailed route stopped on $inst_name/$pin_name, wires of [$net getName] removed"
   }
   puts "eco_route: detailed route stopped, routing every signal net again"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  puts "eco_route: wires of $destroyed nets removed"
+  puts "eco_route: wires of [eco_unroute_all $block] nets removed"
   detailed_route {*}$route_args
 }
 
@@ -147,10 +166,14 @@ proc eco_detailed_route {block drc_report} {
 # Returns the snapshot of the cells before the repair. The tree stages of
 # both levels needed more hold buffers than the resizer's default share of
 # 20% of the instances.
-proc eco_repair {block} {
+# With INCREMENTAL 0 the global router is left out, for an ECO that
+# routes the whole design again (eco_finish).
+proc eco_repair {block {incremental 1}} {
   set before [eco_snapshot $block]
   remove_fillers
-  global_route -start_incremental
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_design_helper
   repair_timing_helper -max_buffer_percent 40
   return $before
@@ -245,11 +268,35 @@ proc eco_hold_delay {block prefix cell_name target setup_reserve rounds} {
 # 5_4_eco.odb and 5_route.odb, then extract it and report
 # Extraction rewrites the database's wires, so it runs only after the
 # database is written.
-proc eco_finish {block before name report_file} {
+# With ROUTE_ALL 1 every signal wire is removed and the design is routed
+# again from global route, for a repair that eco_repair ran with
+# INCREMENTAL 0. The global router of an ECO session counts every routed
+# wire as a blockage and so sees overflow everywhere: on top-route-6's
+# 3,029 changed cells (3,559 nets) 'global_route -end_incremental' had
+# not ended after half an hour, in two runs, and with -allow_congestion
+# and five overflow rounds its first routing pass had not ended after 21
+# minutes. The whole route takes about 12 minutes of global and 80 of
+# detailed routing there.
+proc eco_finish {block before name report_file {route_all 0}} {
   eco_legalize $block $before
-  lassign [eco_unroute $block $before] changed destroyed
-  puts "${name}_eco: $changed new or changed cells, wires of $destroyed nets removed"
-  global_route -end_incremental
+  if {$route_all} {
+    set changed [eco_changed_count $block $before]
+    set destroyed [eco_unroute_all $block]
+    puts "${name}_eco: $changed new or changed cells, wires of all $destroyed routed signal nets removed"
+    # as the flow's global route stage: its hook, pin access, its arguments
+    source_step_tcl PRE GLOBAL_ROUTE
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  } else {
+    lassign [eco_unroute $block $before] changed destroyed
+    puts "${name}_eco: $changed new or changed cells, wires of $destroyed nets removed"
+    global_route -end_incremental
+  }
   eco_detailed_route $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -3,7 +3,9 @@
 # Reads the routed and filled top (5_3_fillcell.odb) with its extraction
 # from eco_extract.tcl, repairs slew and load, then setup and hold at both
 # corners with the flow's margins on the extracted routes, and routes the
-# changed nets again (eco_route.tcl). In top-route-3 the final report on
+# whole design again from global route (eco_route.tcl): the global
+# router of an ECO session sees every routed wire as a blockage, and in
+# top-route-6 routing only the changed nets never ended. In top-route-3 the final report on
 # the extracted routes gave setup -131.6 ps and hold -165.6 ps, against
 # -13.3 ps and -105.6 ps on the global route's parasitics, and hold repair
 # at global route placed 78 buffers in eight minutes, so the top's last
@@ -29,8 +31,8 @@ eco_report $report_file "top ECO, before the repair (routed, extracted)"
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 
 # Repair, route the changed nets again and extract
-set before [eco_repair $block]
+set before [eco_repair $block 0]
 source [file join [file dirname [info script]] eco_hold.tcl]
 eco_hold_delay_within_setup $block eco_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
   $::env(TOP_HOLD_SETUP_RESERVE) 10
-eco_finish $block $before top $report_file
+eco_finish $block $before top $report_file 1
