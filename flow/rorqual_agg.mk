@@ -32,7 +32,7 @@ TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/top_gpl_check.tcl \
 TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl \
   flow/scripts/clock_leaves.tcl flow/scripts/eco_route.tcl
 TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_pre.tcl flow/scripts/top_grt_post.tcl \
-  flow/scripts/eco_route.tcl
+  flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl
 TOP_ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl \
   flow/scripts/top_eco.tcl
 

@@ -53,10 +53,13 @@ if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
   top_grt_repair -hold
 }
 # Hold misses on the routes' parasitics get buffers in front of their
-# pins (eco_route.tcl), which are routed with the rest; top-route-5 left
-# -99.8 ps here (-49.0 ns)
-source [file join [file dirname [info script]] eco_route.tcl]
-eco_hold_delay [ord::get_db_block] grt_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
+# pins, which are routed with the rest; top-route-5 left -99.8 ps here
+# (-49.0 ns). Each pin spends at most its setup slack on these parasitics,
+# less TOP_HOLD_SETUP_RESERVE (eco_hold.tcl): in top-route-6 the form that
+# checks setup on the placement estimate only (eco_hold_delay) put in
+# 8,755 buffers here, and setup fell from -36.6 to -181.2 ps.
+source [file join [file dirname [info script]] eco_hold.tcl]
+eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
   $::env(TOP_HOLD_SETUP_RESERVE) 10
 detailed_placement
 global_route -end_incremental \
