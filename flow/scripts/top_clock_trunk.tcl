@@ -173,14 +173,18 @@ foreach {region driver x} $local_roots {
   puts "top_clock_trunk: local tree $region has $local_count($region) sinks"
 }
 
-# Route the trunk and the slice tree at double width and spacing
-# The width is doubled on M6 and M7, where the trunk's long runs lie; on
+# Route the trunk and the slice tree wide, at double spacing
+# The width is raised on M6 and M7, where the trunk's long runs lie; on
 # M2 to M5, which carry the drops to the buffers and the bends, only the
 # spacing is doubled. The kit's M2 to M7 take rectangles only
 # (LEF58_RECTONLY), and a double-width wire meeting a via on M4 and M5
 # left 162 Rect Only markers at the trunk's bends that ten detailed-route
-# passes did not remove (top-route-4).
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M6:M7 *2}
+# passes did not remove (top-route-4). The width on M6 and M7 is three
+# times the minimum: the kit's deck forbids an even multiple of it (M6.W.3
+# and M7.W.3), and top-route-6's sign-off run found 18 and 8 such markers
+# at the ends of the double-width trunk wires, which the router's rules
+# do not hold.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M6:M7 *3}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   $net setDoNotTouch true
