@@ -130,9 +130,15 @@ top-route: top-grt
 # The extraction runs in a session of its own, and the ECO repairs slew,
 # setup and hold on it and routes the changed nets again
 # (flow/scripts/top_eco.tcl). It runs again when the route is newer than
-# its result or its scripts changed. TOP_ECO=0 finishes from the route as
-# it is.
-TOP_ECO ?= 1
+# its result or its scripts changed. It is off by default (TOP_ECO=0
+# finishes from the route as it is): in top-route-6 its repair reached
+# setup +0.1 ps before routing, but after the whole design was routed
+# again the extraction read setup -718.1 ps at SS and hold -74.9 ps at FF,
+# against -268.9 ps and -53.1 ps before it (runs/top_route.rst): the ECO
+# session had not applied DONT_USE_CELLS, and its repair used HB1xp67
+# delay cells as wire repeaters. That is mended in eco_repair and has not
+# run yet. TOP_ECO=1 runs it.
+TOP_ECO ?= 0
 top-eco: top-route
 	@echo "top-eco: timing ECO on the extracted routes"
 	$(top_restart_all)

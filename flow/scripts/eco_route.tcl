@@ -168,8 +168,17 @@ proc eco_detailed_route {block drc_report} {
 # 20% of the instances.
 # With INCREMENTAL 0 the global router is left out, for an ECO that
 # routes the whole design again (eco_finish).
+# The flow's list of cells not to use is applied here, as the stock
+# stages do: without it, top-eco-1's repair used HB1xp67 delay cells as
+# wire repeaters (392.8 ps for one of them at SS on its worst path) and
+# setup fell from -268.9 to -718.1 ps.
 proc eco_repair {block {incremental 1}} {
   set before [eco_snapshot $block]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  } else {
+    error "eco_route: DONT_USE_CELLS is not set"
+  }
   remove_fillers
   if {$incremental} {
     global_route -start_incremental
