@@ -434,3 +434,33 @@ Runs
      - 0 router violations after ten passes
      - 107,311 cells in the rows at global route
      - top_route.rst
+   * - top-signoff-3
+     - rorqual_agg
+     - whole sign-off run on top-route-6 without its ECO (SIGNOFF FAIL: power and ir stopped when the machine ran out of memory, lvs and routing pass under rows that are now removed)
+     - -268.9 ps at SS
+     - -31.6 ns
+     - -51.4 ps at FF (983 endpoints)
+     - 
+     - 0 router markers, no short; drc: M6.W.3 (18), M7.W.3 (8), M4.S.2 (2) on 447 of 2,232 windows
+     - cell area 14,129 um2
+     - top_route.rst
+   * - top-grt-7
+     - rorqual_agg
+     - global route from top-route-6's tree stage, hold delay bounded by setup on the routes' parasitics (judged, not routed)
+     - -88.7 ps at global route
+     - -3.7 ns
+     - -55.9 ps at global route (-10.9 ns)
+     - 0
+     - not run
+     - 106,387 cells in the rows
+     - top_route.rst
+   * - top-eco-1
+     - rorqual_agg
+     - ECO on top-route-6, whole design routed again (not adopted)
+     - -718.1 ps at SS (extraction)
+     - -140.6 ns
+     - -74.9 ps at FF (-21.8 ns)
+     - 
+     - 1 after ten detailed-route passes
+     - 3,047 cells changed
+     - top_route.rst

@@ -13,16 +13,15 @@ agg_slice,synth_cells,24170
 agg_slice,timed_endpoints,26600
 agg_slice,wire_length_um,306838
 rorqual_agg,bench_rows_per_kcycle,4939
-rorqual_agg,cell_area_um2,12984.3
+rorqual_agg,cell_area_um2,14128.6
 rorqual_agg,core_area_um2,207756
 rorqual_agg,die_area_um2,210869
 rorqual_agg,excepted_endpoints,1256
 rorqual_agg,exceptions,10
-rorqual_agg,hold_slack_ns,-0.178767
+rorqual_agg,hold_slack_ns,-0.05139
 rorqual_agg,max_delays_ns,11
 rorqual_agg,period_ns,1
-rorqual_agg,power_mw,177.654
-rorqual_agg,setup_slack_ns,-0.129703
-rorqual_agg,synth_cells,62461
-rorqual_agg,timed_endpoints,70338
-rorqual_agg,wire_length_um,1.69867e+06
+rorqual_agg,setup_slack_ns,-0.268908
+rorqual_agg,synth_cells,62047
+rorqual_agg,timed_endpoints,70252
+rorqual_agg,wire_length_um,1.67033e+06

@@ -813,3 +813,104 @@ top register at 775.0 ps; ``make flat-timing`` fails at SS with setup
 (-141.1 ps; through the slice pins +51.5 ps); at FF, run alone with
 ``sta`` after the target's time limit cut it, setup +153.9 ps and hold
 -52.5 ps (-14.4 ns; through the slice pins -11.2 ps).
+
+top-route-6 continued: its whole sign-off run, the ECO's route, and global route bounded by setup
+---------------------------------------------------------------------------------------------------
+
+Whole sign-off run top-signoff-3 on top-route-6 without its ECO (``signoff
+run signoff/rorqual_agg.toml -j 6 -D top_work=build/rorqual_agg_noeco
+--record``, 87 minutes, with slice-route-9's views and GDS). SIGNOFF FAIL:
+18 checks pass; lvs and routing fail only because nothing fails under
+their pending rows any more (no short, no router marker: the rows are
+removed); power and ir stopped with an error, because the machine ran out
+of memory while their activity simulation compiled beside two other
+compiles (``c++: fatal error: Killed signal terminated program cc1plus``),
+and were run again alone (``--only power,ir``, 12 minutes): power passes
+at 180.4 mW on the workload (each slice at 17.44 mW), and ir is open at
+3.27% on VDD and 3.79% on VSS against 2.0%, worst at hold buffers beside
+the clock root (x 642 um, y 168.5 um); top-route-2 had 3.17% and 3.50%. Open: size (57,507 logic cells against
+51,000), slack, electrical, clocks, sdc (the locked limits' ECO mode),
+drc and levels. The figures::
+
+   setup/func/SS  -0.26891 ns, u_conflict.probe_count[25] to u_conflict.out_carry[111]; 731 of 34773 endpoints, 31.55 ns in all
+   setup/func/TT  -0.001991 ns; 2 endpoints
+   hold/func/SS   -0.01367 ns, u_conflict.out_carry[133] to u_crossbar.g_lane[3].u_queue.g_entry[2].sum[29]; 18 endpoints
+   hold/func/TT   -0.032131 ns; 121 endpoints
+   hold/func/FF   -0.05139 ns, u_conflict.out_save[138] to u_crossbar.g_lane[3].u_queue.g_entry[1].sum[33]; 983 endpoints, 13.25 ns in all
+   slew/func/SS   1665 pins over 0.32 ns; worst _084941_/B1 0.8247 ns (TT 485, FF 380)
+   port_skew/func/SS/clk_core  0.081872 ns (at most 0.05); 140 of 1316 port registers over
+   slew/func/TT (clock)        84.324 ps (at most 60) at u_reg_reset_sync.stage1/CLK; 2 pins
+   drc  M6.W.3: 18, M7.W.3: 8, M4.S.2: 2 (447 of 2,232 windows); 235,986 markers in 19 rules that stock blocks break too, not judged
+
+The same figures hold in shift. The drc's M6.W.3 and M7.W.3 markers lie
+at the ends of the clock trunk's wires (x 540 to 620 um, y 115 to 170 um):
+the kit's deck forbids a width that is an even multiple of the minimum on
+M6 and M7 (``asap7.lydrc`` lists edges of 64, 128, ... nm), and the
+trunk's rule doubled it. The trunk is now three minimum widths wide on M6
+and M7 (``flow/scripts/top_clock_trunk.tcl``, commit b78807f), which has
+not yet run.
+
+ECO's route (top-eco-1). The ECO stage's first run (commit d67f54f) had
+routed nothing after half an hour in ``global_route -end_incremental``;
+this pass's second run, on the same repair, stood in it for 30 minutes
+again (a stack trace showed ``GlobalRouter::updateDirtyRoutes`` in
+``FastRouteCore::mazeRouteMSMD``). The global router of an ECO session
+takes every routed wire of the database as a blockage
+(``findNetsObstructions``), so it sees overflow everywhere and keeps
+routing the nets that cross it again. A third run with
+``-allow_congestion -congestion_iterations 5`` had not left its first
+routing pass after 21 minutes and was stopped. The ECO now repairs
+without the incremental router, removes every signal wire and routes the
+whole design again from global route with the flow's hook and arguments
+(commit 851c88b). Its hold delay chooses the input pin furthest upstream
+on each failing endpoint's worst hold path that has setup to spend (on
+the extraction before the ECO, 2,799 of 3,329 failing endpoints had one;
+a trial on that extraction put 3,177 buffers in, against 3,750 for the
+endpoints alone, 2,429 of them).
+
+The run: ``repair_design`` 557 buffers in 660 nets; the setup repair
++0.1 ps; the hold repair stopped at -39.0 ps (``RSZ-0064``, 833 s); the
+hold delay found 42 of 423 endpoints under the margin with setup to spend
+on their worst hold path and put 35 buffers in (12 endpoints dropped).
+3,047 cells changed; the wires of all 97,381 routed signal nets were
+removed; global route, then ten detailed-route passes on twelve threads
+in about 80 minutes::
+
+   49658, 13339, 11999, 1177, 273, 100, 52, 52, 1, 1
+
+On its extraction (``top_eco.txt``)::
+
+   before:  scene slow max -268.9 (tns -28880.5)   scene fast min -53.1 (tns -15185.6)
+   after:   scene slow max -718.1 (tns -140555.3)  scene slow min -56.4   scene fast max +24.0   scene fast min -74.9 (tns -21790.5)
+
+The result is far worse than top-route-6's own at both corners, fast
+setup included (+155.0 ps before, +24.0 ps after). Its final stage was
+stopped to free the machine. The ECO's database, extracted again in a
+session of its own, read the same four figures, so the extraction inside
+the ECO session is not the cause. Its worst setup path,
+``u_retry_sum.events_q[22]`` to ``u_retry_sum.pair_sum[14]`` from the
+east_0 tree to the west_0 tree, runs through two repeaters that the
+ECO's ``repair_design`` inserted as ``HB1xp67`` delay cells
+(``wire53674``, 392.8 ps, and ``wire53666``, 305.4 ps, at SS): the ECO
+session never applied the flow's ``DONT_USE_CELLS``, which bars every
+``*xp*`` cell, as the stock stages do with ``set_dont_use``. The first
+ECO run had the same fault. ``eco_repair`` now applies the list and
+stops when it is missing; neither the slice's final netlist nor
+top-route-6's holds such a cell. The mended ECO has not run, so the
+stage is off by default (``TOP_ECO ?= 0`` in ``flow/rorqual_agg.mk``),
+and the top's figures stay those of top-route-6 without it.
+
+Global route bounded by setup (top-grt-7). From top-route-6's tree stage
+(copied, in a work folder of its own), global route ran again with the
+setup-bounded hold delay of commit d67f54f in place of the one that
+checks setup on the placement estimate only. Before repair, and after
+``repair_design`` (802 buffers) and the setup repair, it repeated
+top-route-6: -190.4 ps, then -36.6 ps. The hold delay found 3,599
+endpoints under the margin with setup to spend and 702 without, and put
+7,831 buffers in eight rounds (top-route-6: 8,755). On the routes'
+parasitics afterwards, setup -88.7 ps (-3.7 ns; top-route-6: -181.2 ps),
+worst ``u_skid_buffer.skid_data[376]``, and hold -55.9 ps (-10.9 ns;
+top-route-6: -54.7 ps); 106,387 cells in the rows. Global route now
+uses this procedure (commit 33a222d), in its present form with branch
+pins, which has not run at global route; the layout was not routed
+further in this pass.

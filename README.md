@@ -24,25 +24,25 @@ cells included), both drawn by `flow/scripts/top_image.tcl` (the second from
 
 Figures come from the runs that each row names, all recorded in
 `runs/runs.rst`. The RTL is that of commit f78ca57: the RTL of dfb3bb1
-with two changes (see the RTL freeze below). The build was lost with the
-machine and rebuilt from the committed files: the slice's figures come
+with two changes (see the RTL freeze below). The slice's figures come
 from slice-route-9 (flow of commit f143c12), rebuilt on the RTL of
 f78ca57 with every figure repeated, and its whole sign-off run
 slice-signoff-10 (`signoff run -j 3 --record`, SIGNOFF OPEN on routing,
-lvs and electrical, figures in `runs/signoff.csv`). The top's routed
-figures still come from top-route-4 (flow of commit fd4639a, laid out on
-the views of slice-route-9's tree stage, ECO stage not run), read by a
-partial sign-off run (`--only gatesim,crossings,slack,clocks,electrical,routing,lvs`,
-SIGNOFF FAIL on crossings alone, which passes with the corrected entry)
-and by the project's flat checks; the top's last whole sign-off run is
-still that of top-route-2 (SIGNOFF FAIL, `runs/top_route.rst`).
-top-route-6 (the routed slice's views, the trunk's rule on M6 and M7
-only, and hold delay by buffers) reached detailed route with 0 violations (flow of commit dc53b66 from global route on) and its final stage without the ECO; its ECO was still running when this pass ended, and sign-off has not read it; its figures
-are given where it has them. The design is not signed off.
+lvs and electrical). The top's figures come from top-route-6 (flow of
+commit dc53b66 from global route on, laid out on the routed slice's
+views, finished without its ECO) and its whole sign-off run
+top-signoff-3 (`signoff run -j 6 -D top_work=build/rorqual_agg_noeco
+--record`, SIGNOFF FAIL, figures in `runs/signoff.csv`), with power and
+ir run again alone after the machine ran out of memory in that run. The
+flow has changed since in three places that have not yet run to a
+layout: the ECO stage (commit 851c88b, off by default after its one run
+made timing worse, and mended since), global route's hold delay (commit 33a222d, judged at
+global route as top-grt-7) and the clock trunk's width (commit b78807f).
+The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top: +1.0 ps after its tree on placement parasitics, 0.0 ps after the setup repair on global-route parasitics; on its routed extraction at SS -131.7 ps (partial sign-off, 270 endpoints) and -135.9 ps flat (top-route-4). top-route-6: +1.3 ps after its tree on placement parasitics, -36.6 ps after the setup repair at global route and -181.2 ps after that stage's 8,755 hold buffers (on global-route parasitics); routed: -268.9 ps (-32.7 ns) on its extraction without the ECO (final stage in a copy, `TOP_ECO=0`); the unfinished ECO's setup repair reached +0.1 ps before its route | runs/slice_route.rst, runs/top_route.rst |
+| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top (top-route-6): +1.3 ps after its tree on placement parasitics, -36.6 ps after the setup repair at global route and -181.2 ps after that stage's 8,755 hold buffers (global-route parasitics); routed, in its sign-off run top-signoff-3: -268.9 ps at SS (731 endpoints, -31.6 ns), -2.0 ps at TT. top-grt-7 (hold delay bounded by setup): -88.7 ps at global route | runs/slice_route.rst, runs/top_route.rst |
 | Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,939 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (bench run workload, RTL of 7827e1a) | signoff bench |
 | Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,039 routed (slice-route-9). Top 62,047 at synthesis (57,507 logic cells without buffers and ties), 95,226 after global route (top-route-4); 107,311 cells in the top's rows after global route (top-route-6, with 12,720 + 2,652 + 8,755 hold buffers) | runs/top_route.rst |
 | SLVT share | at most 35% of cells | slice 13.9% routed (slice-route-9), top 14.2% at synthesis | |
@@ -51,26 +51,27 @@ are given where it has them. The design is not signed off.
 | Routing layers | slices M1 to M5, top M1 to M7, M8 and M9 power | flow settings, checked on the placed slice by `scripts/check_floorplan.tcl` | |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% on cells and nets, 10% on SRAMs | in the constraints of both levels, and read by the slice's sign-off run | |
 | I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in its sign-off run (slice-route-9); the top's are read by its sign-off run (sdc check, top-route-2) | |
-| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run (slice-route-9); top: -32.1 ps after its tree's repair (12,319 hold buffers), -89.1 ps on global-route parasitics; routed: -75.6 ps at SS and -80.7 ps at FF (partial sign-off), -77.0 ps at SS and -81.8 ps at FF flat (top-route-4). top-route-6: +8.1 ps after its tree (12,720 hold buffers and 2,652 in front of the pins that the repair left), -54.7 ps on global-route parasitics after 8,755 more; routed: -49.9 ps (-11.6 ns) on its extraction without the ECO | runs/slice_route.rst, runs/top_route.rst |
-| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS, routed (slice-route-9). Top: slice pins at 622.9 ps on placement parasitics, local trees lengthened to about 805 ps (top-route-4's tree stage); from the port across both routed levels: insertion 938.0 ps and skew 162.0 ps at SS (`make clock-hierarchy`, top-route-4). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
-| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.445% (sign-off run of slice-route-9); top 3.17% on VDD and 3.50% on VSS against 2.0% (sign-off, top-route-2; not read on top-route-4) | |
-| Power | each SRAM at 4 mW | slice 17.4 mW on the workload (slice-route-9); the top's power check passed on its workload in top-route-2 (each slice counted at 17.43 mW) | |
+| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run (slice-route-9); top (top-route-6): +8.1 ps after its tree (12,720 hold buffers and 2,652 in front of the pins that the repair left), -54.7 ps on global-route parasitics after 8,755 more; routed, in top-signoff-3: -51.4 ps at FF (983 endpoints, -13.3 ns), -32.1 ps at TT and -13.7 ps at SS | runs/slice_route.rst, runs/top_route.rst |
+| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS, routed (slice-route-9). Top: from the port across both routed levels, insertion 967.2 ps and skew 192.2 ps at SS (`make clock-hierarchy`, top-route-6); the top's port registers within 81.9 ps of their mean arrival at SS against 50 ps (top-signoff-3). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
+| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.445% (sign-off run of slice-route-9); top 3.27% on VDD and 3.79% on VSS against 2.0% (top-route-6 without its ECO, `--only power,ir`), worst beside the clock root | |
+| Power | each SRAM at 4 mW | slice 17.4 mW on the workload (slice-route-9); top 180.4 mW on its workload, each slice counted at 17.44 mW, power check passed (top-route-6 without its ECO, `--only power,ir`) | |
 
 ## Status
 
 Sign-off so far:
 
-| Check | agg_slice (slice-route-9 rebuilt, whole run slice-signoff-10, SIGNOFF OPEN) | rorqual_agg (top-route-4, partial run; others from top-route-2's whole run) |
+| Check | agg_slice (slice-route-9 rebuilt, whole run slice-signoff-10, SIGNOFF OPEN) | rorqual_agg (top-route-6 without its ECO, whole run top-signoff-3, SIGNOFF FAIL) |
 |---|---|---|
-| lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18`; coverage lines 99.7%, branches 99.0%) | pass in top-route-2's whole run (mutants 90.0%, control 95.0%); bench passes on the RTL of 7827e1a |
-| corners, parasitics, constrained, exceptions, crossings, power, equiv, rtl, grid, macros, placement, structure | pass | crossings pass on top-route-4 (`--only crossings`, with the reset entry that no longer names `slice_rst_n`); the others passed in top-route-2's whole run and have not read top-route-4 |
-| size, ir, drc, sdc | pass | from top-route-2's whole run: size open (57,890 logic cells against 51,000; 57,507 at synthesis of the RTL of 7827e1a), ir open (3.50% on VSS against 2.0%), drc fails (markers in 20 judged rules on 447 of 2,232 windows), sdc open (the locked limits' ECO-mode entries) |
-| clocks | pass | open: port registers up to 62.7 ps from their mean arrival at SS against 50 ps (62 of 1,316; 222 in top-route-2), clock slew 89.1 ps at TT on 2 pins of the clk_reg tree |
-| slack | pass (+0.8 ps setup at SS, +3.6 ps hold at FF) | open: setup -131.7 ps at SS, hold -80.7 ps at FF (2,098 endpoints) |
-| gatesim | pass | pass on the RTL of this pass (checks held until the first reset) with top-route-4's final netlist and the new synthesized one (`--only bench,gatesim`); it failed before on the slices' checks at the first clock edge |
-| lvs | open: 2 shorts, from the route's markers | open: 1 short inside `u_slice_3`, from routing on the tree stage's slice LEF |
-| routing | open: 6 markers in one spot at the east column's mouth | open: 166 markers, 162 of them Rect Only at bends of the clock trunk's double-width wires |
-| electrical | open: slew over 320 ps on 237 pins at SS | open: slew over 320 ps on 1,304 pins at SS, 1 pin over its capacitance limit |
+| lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18`; coverage lines 99.7%, branches 99.0%) | pass (survivors `agg_reg_bridge.sv:100`, `agg_bank.sv:138` and `agg_bank.sv:214` in the draw of all mutants, `agg_drain.sv:136` in the control draw) |
+| corners, parasitics, constrained, exceptions, crossings, equiv, rtl, grid, macros, placement, structure, gatesim | pass | pass |
+| power, ir | pass (ir 0.445%) | stopped with an error in top-signoff-3 (the machine ran out of memory while their simulation compiled); run again alone: power passes (180.4 mW), ir open (3.27% on VDD, 3.79% on VSS against 2.0%) |
+| size, sdc | pass | open: size (57,507 logic cells against 51,000), sdc (the locked limits' ECO-mode entries) |
+| drc | pass | open: M6.W.3 (18 markers) and M7.W.3 (8) at the ends of the clock trunk's double-width wires, M4.S.2 (2), on 447 of 2,232 windows |
+| clocks | pass | open: port registers up to 81.9 ps from their mean arrival at SS against 50 ps (140 of 1,316), clock slew 84.3 ps at TT on 2 pins of the clk_reg tree |
+| slack | pass (+0.8 ps setup at SS, +3.6 ps hold at FF) | open: setup -268.9 ps at SS, hold -51.4 ps at FF (983 endpoints) |
+| lvs | open: 2 shorts, from the route's markers | no short (the run fails the check only to have its pending row removed, which is done) |
+| routing | open: 6 markers in one spot at the east column's mouth | no marker (as for lvs) |
+| electrical | open: slew over 320 ps on 237 pins at SS | open: slew over 320 ps on 1,665 pins at SS (worst 824.7 ps) |
 | levels | not applicable | open: the slice's whole run says OPEN |
 | `signoff run --early` | pass on the placed slice | on the synthesized top, with one row in `signoff/pending` for the locked limits' ECO mode |
 
@@ -117,36 +118,44 @@ Work that is closed:
 - the flow of both levels to GDS, with floorplans, macro and pin
   placement, power grids, scan flop replacement and chain stitching, clock
   trunk and local trees, repair after the tree and after global route,
-  and the slice's timing ECO on the routed database (the top's ECO stage,
-  `make top-eco`, is written and has not run),
+  and the slice's timing ECO on the routed database,
 - the slice routed to GDS with its timing ECO, and its whole sign-off run
   (slice-route-9, rebuilt with the same figures and run again as
   slice-signoff-10 on the RTL of f78ca57), open on routing, lvs and
   electrical,
-- the top's detailed route without a violation (top-route-6, on the
-  routed slice's views), its GDS with the slices merged in, and its
-  final report before the ECO,
+- the top routed to GDS without a router marker or a short (top-route-6,
+  on the routed slice's views), and its whole sign-off run top-signoff-3,
+  in which lvs and routing are clean,
 - CI as described below.
 
 Work that is open:
 
-- The top's timing: top-route-4 misses setup by 131.7 ps and hold by
-  80.7 ps at FF on its extraction. top-route-6 reads the routed slice's
-  views and delays the hold misses that the resizer leaves
-  (`RSZ-0064`) with buffers in front of their pins; at global route its
-  8,755 such buffers, checked against setup on the placement estimate
-  only, left setup at -181.2 ps and hold at -54.7 ps on the routes'
-  parasitics. The tree stage and global route need the form that spends
-  at most each path's setup slack (`eco_hold_delay_within_setup`,
-  `flow/scripts/eco_hold.tcl`), which only the ECO stage uses so far. The
-  ECO stage on the routed database (`make top-eco`) has not completed a
-  run yet: top-route-6's ECO read setup -268.9 ps at SS and hold -53.1 ps at FF on its extraction, repaired slew (557 buffers in 660 nets) and setup (to +0.1 ps before routing); its hold repair stopped at -39.0 ps (`RSZ-0064`), and 406 of the endpoints left under the margin have too little setup slack for a delay buffer; it was routing its 3,029 changed cells when this pass ended.
-- The top's route: 162 of top-route-4's 166 markers are Rect Only at
-  bends of the clock trunk's double-width wires on M3 to M5, which the
-  router does not remove. top-route-6 doubles the trunk's width on M6 and
-  M7 only: its detailed route ended with 0 violations after ten passes (54,391, 16,054, 14,173, 1,459, 213, 26, 6, 6, 0); sign-off has not read it yet.
-- The top's whole sign-off run on top-route-4, with drc and ir, which
-  have not read it.
+- The top's timing: top-route-6 misses setup by 268.9 ps at SS and hold
+  by 51.4 ps at FF in top-signoff-3. At its global route, 8,755 hold
+  buffers checked against setup on the placement estimate only took
+  setup from -36.6 to -181.2 ps; bounded by each path's setup slack on
+  the routes' parasitics (top-grt-7) 7,831 buffers left -88.7 ps, and
+  global route now uses that form (commit 33a222d), not yet carried to a
+  routed layout. Most hold misses left have too little setup slack for a
+  buffer at the endpoint; the hold delay now looks for a pin upstream on
+  the worst hold path with setup to spend.
+- The top's ECO stage: its one complete run (top-eco-1) repaired slew and
+  setup on the extraction (setup +0.1 ps before routing), but the global
+  router of an ECO session, which counts every routed wire as a
+  blockage, never finished routing only the changed nets, and with the
+  whole design routed again the extraction read setup -718.1 ps and hold
+  -74.9 ps, because the ECO session had not applied the flow's list of
+  cells not to use and its repair put in HB1xp67 delay cells as wire
+  repeaters (392.8 ps for one). `eco_repair` now applies the list; the
+  mended stage has not run and is off by default (`TOP_ECO=1` runs it).
+- The top's slew: 1,665 pins over 320 ps at SS (worst 824.7 ps), which
+  only the ECO stage repairs on the extracted routes.
+- The top's drc: M6.W.3 and M7.W.3 at the trunk's double-width wire ends
+  (the trunk is now three widths wide, commit b78807f, not yet run), and
+  2 M4.S.2 markers.
+- The top's clocks: port registers up to 81.9 ps from their mean arrival
+  against 50 ps, and 2 clock pins of the clk_reg tree at 84.3 ps of slew
+  at TT against 60 ps.
 - The slice's route: 6 markers (2 shorts) in one spot at the east
   column's mouth; rerouting their nets in the ECO stage did not converge.
 - The slice's slew: 237 pins over 320 ps at SS, most of them made by the
@@ -157,8 +166,8 @@ Work that is open:
   inside the slice, against 590 ps. In this floorplan a double-width
   trunk is bounded at about 590 ps, so the limit is not expected to be
   met (`runs/top_clock.rst`).
-- The top's IR drop (3.50% against 2.0% in top-route-2), which needs a
-  denser grid at the clock root.
+- The top's IR drop (3.79% on VSS and 3.27% on VDD against 2.0% in
+  top-route-6), which needs a denser grid at the clock root.
 - The top's own logic is 62,047 cells at synthesis, 3.7 times its estimate
   of 17,000, mostly in the gather buffers, the lane queues and the skid
   buffer; the locked cell ceiling is not met.
@@ -187,7 +196,7 @@ failed steps.
 | `make slice-place`, `make slice-abstract` | slice flow through placement, and its LEF and Liberty views |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-finish` | the slice's later stages: tree, global and detailed route, the timing ECO on the routed database (SLVT swaps in place; `SLICE_ECO=buffers` inserts buffers, `SLICE_ECO=0` skips it), and the final database with its GDS |
 | `make top-synth`, `make top-place` | top-level flow through synthesis or placement |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and trees, routing, the timing ECO on the routed database (`TOP_ECO=0` skips it) and GDS |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and trees, routing, the timing ECO on the routed database (off by default, `TOP_ECO=1` runs it) and GDS |
 | `make scan-flush`, `make four-state`, `make flat-timing`, `make clock-hierarchy` | the project's own checks; each has a `-bad` target that must fail. `FLAT_CONTINUE=1` reports the timing figures even where drivers lack parasitics, and the check still fails |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the own checks |
 | `make perf`, `make hash`, `make model-case` | performance model, hash check, testbench case from the reference model |
