@@ -56,6 +56,11 @@ export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 # repairs only setup on the routes' parasitics (top_grt_post.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
+# Slew is repaired there to 80% of the limit: top-route-6 left 160 pins
+# over 320 ps at global route and its sign-off run found 1,665 at SS on
+# the detailed routes. The hook hands the margin to the repair as
+# SLEW_MARGIN, so that placement's repair keeps none.
+export TOP_GRT_SLEW_MARGIN = 20
 
 # Global route capacity on M6 and M7 (top_grt_pre.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl

@@ -215,6 +215,20 @@ foreach {region driver x} $local_roots {
   puts "top_clock_trunk: local tree $region: $gates clock gates split into [expr {$gates + $copies}], $flops ungated flops on $leaves leaf buffers"
 }
 
+# The register clock's ungated flops go on leaf buffers the same way. Grown
+# by the builder alone, one leaf net of top-route-6 ran 95 um from its
+# buffer to the reset synchronizer at the west end (u_reg_reset_sync), whose
+# two flops then saw 84.3 ps of clock slew at TT against 60 ps.
+set reg_net [$block findNet clk_reg]
+if {$reg_net eq "NULL"} {
+  error "top_clock_trunk: no clk_reg net"
+}
+lassign [clock_leaf_buffers $reg_net $leaf_master 32 $span clkbuf_reg_free clknet_reg_free 0] flops leaves
+if {$flops == 0} {
+  error "top_clock_trunk: clk_reg drives no ungated flop"
+}
+puts "top_clock_trunk: register clock: $flops ungated flops on $leaves leaf buffers"
+
 # Hand the local nets and the register clock's gated nets to the tree
 # builder. The leaf drivers are declared free of insertion delay, so that
 # it keeps them on one tree. The gated nets are renamed first, because it

@@ -19,6 +19,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # hold is left to the tree stage's repair and to an ECO. What the tree
 # stage leaves, and what the routes' parasitics add, is delayed below by
 # buffers in front of the failing pins.
+set ::env(SLEW_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
 global_route -start_incremental
 repair_design_helper
 detailed_placement
@@ -64,6 +65,20 @@ eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(TOP_HOLD_CELL) $
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_connect
+
+# Repair slew again on the routes of what was added
+# In top-route-6 the worst slew pins of sign-off (824.7 ps at
+# _084941_/B1, on a 182 um net from one buffer along a row) met the limit
+# before the first repair here; they came from the buffers that the
+# repairs above put into the crowded north end of the top logic, which
+# legalization moved up to 100 um along their rows.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 global_connect
 
 # Report the repaired routes
