@@ -3,12 +3,20 @@
 # Clock tree
 # The trunk, the tree to the slices and the roots of the top's local trees
 # are placed by top_clock_trunk.tcl, which hands only the local and gated
-# nets to the tree builder. Leaves take up to 25 sinks within 50 um.
+# nets to the tree builder. Its leaves take up to 12 sinks within 30 um:
+# at 25 within 50 um, one leaf buffer of the centre tree drove 25 clock
+# gates and 78 fF in 127 ps at FF, the worst hold path of top-route-6's
+# sign-off run (-51.4 ps) was launched 156 ps before its capture, and the
+# centre tree's registers spread from 759.8 to 833.7 ps at SS. From the
+# same placement (top-cts-7), 12 within 30 um gave 786.9 to 826.4 ps,
+# 9,094 hold misses before the repair against 10,479, and 75 buffers in
+# front of the pins that the repair left against 2,639, for hold +14.8 ps
+# and setup +0.6 ps after the tree stage (+8.1 ps and +1.3 ps).
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_trunk.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_BUF_DISTANCE = 80
-export CTS_CLUSTER_SIZE = 25
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 30
 
 # Repair after the tree
 # The local trees are lengthened to the slices' own mean insertion, which
