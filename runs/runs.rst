@@ -464,3 +464,23 @@ Runs
      - 1 after ten detailed-route passes
      - 3,047 cells changed
      - top_route.rst
+   * - top-cts-7
+     - rorqual_agg
+     - tree stage from top-route-6's placement, builder leaves of up to 12 sinks within 30 um (judged, adopted)
+     - +0.6 ps after the tree (placement estimate)
+     - 0
+     - +14.8 ps (12,886 hold buffers, 75 before pins)
+     - 
+     - not run
+     - 
+     - top_route.rst
+   * - top-route-7
+     - rorqual_agg
+     - GDS (denser M8 grid, clk_reg leaf buffers, 12-sink leaves, slew repair with margin at global route; no ECO); first detailed route killed for lack of memory and run again
+     - -86.4 ps at global route; -164.7 ps at SS in the flow's final report; -164.7 ps at SS in sign-off's slack check (366 endpoints)
+     - -2.2 ns at global route; -11.2 ns in sign-off's slack check
+     - -19.2 ps at global route; -29.0 ps in the flow's final report; -27.5 ps at FF in sign-off's slack check (690 endpoints)
+     - 0
+     - 24 router markers (7 shorts, 1 cut short) after ten passes; sign-off drc not run
+     - 101,037 cells in the rows after global route, cell area 14,230 um2
+     - top_route.rst

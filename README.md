@@ -15,9 +15,9 @@ The routed slice (drawn by `make slice-route-image` from slice-route-9's
 final database, rebuilt on the present machine): four SRAMs on the south
 edge in two facing pairs, the bank pipelines in the columns between them
 and the shared logic across the north. The top's cell density is in
-`runs/rorqual_agg_place.png` (after placement, top-route-6) and
-`runs/rorqual_agg_route.png` (the routed top-route-6 before its ECO, fill
-cells included), both drawn by `flow/scripts/top_image.tcl` (the second from
+`runs/rorqual_agg_place.png` (after placement, top-route-7, whose
+placement is top-route-6's) and `runs/rorqual_agg_route.png` (the routed
+top-route-7, fill cells included), both drawn by `flow/scripts/top_image.tcl` (the second from
 `6_final.odb`, with `TOP_IMAGE_ODB` and `TOP_IMAGE` set).
 
 ## Targets and results
@@ -28,33 +28,38 @@ with two changes (see the RTL freeze below). The slice's figures come
 from slice-route-9 (flow of commit f143c12), rebuilt on the RTL of
 f78ca57 with every figure repeated, and its whole sign-off run
 slice-signoff-10 (`signoff run -j 3 --record`, SIGNOFF OPEN on routing,
-lvs and electrical). The top's figures come from top-route-6 (flow of
-commit dc53b66 from global route on, laid out on the routed slice's
-views, finished without its ECO) and its whole sign-off run
-top-signoff-3 (`signoff run -j 6 -D top_work=build/rorqual_agg_noeco
+lvs and electrical). The top's latest layout is top-route-7 (flow of
+commit 2cebd2c, laid out on the routed slice's views, without an ECO):
+a denser M8 grid, the register clock on leaf buffers, tree leaves of up
+to 12 sinks within 30 um, slew repair with a margin at global route,
+global route's hold delay bounded by setup, and the trunk three minimum
+widths wide. Its sign-off figures come from one run of the timing,
+electrical, clock, power and ir checks (`signoff run -j 6 --only
+slack,electrical,clocks,power,ir`), which is not a whole sign-off run;
+its routing, lvs and drc have not been through sign-off, and its router
+left 24 markers. The last whole run on the top is top-signoff-3 on
+top-route-6 (flow of commit dc53b66 from global route on, finished
+without its ECO; `signoff run -j 6 -D top_work=build/rorqual_agg_noeco
 --record`, SIGNOFF FAIL, figures in `runs/signoff.csv`), with power and
 ir run again alone after the machine ran out of memory in that run. The
-flow has changed since in three places that have not yet run to a
-layout: the ECO stage (commit 851c88b, off by default after its one run
-made timing worse, and mended since), global route's hold delay (commit 33a222d, judged at
-global route as top-grt-7) and the clock trunk's width (commit b78807f).
-The design is not signed off.
+ECO stage (commit 851c88b, mended in eb512fa) is off by default and has
+not run since. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top (top-route-6): +1.3 ps after its tree on placement parasitics, -36.6 ps after the setup repair at global route and -181.2 ps after that stage's 8,755 hold buffers (global-route parasitics); routed, in its sign-off run top-signoff-3: -268.9 ps at SS (731 endpoints, -31.6 ns), -2.0 ps at TT. top-grt-7 (hold delay bounded by setup): -88.7 ps at global route | runs/slice_route.rst, runs/top_route.rst |
+| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top (top-route-6): +1.3 ps after its tree on placement parasitics, -36.6 ps after the setup repair at global route and -181.2 ps after that stage's 8,755 hold buffers (global-route parasitics); routed, in its sign-off run top-signoff-3: -268.9 ps at SS (731 endpoints, -31.6 ns), -2.0 ps at TT. top-route-7: -86.4 ps at global route; routed, in sign-off's slack check: -164.7 ps at SS (366 endpoints, -11.2 ns) | runs/slice_route.rst, runs/top_route.rst |
 | Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,939 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (bench run workload, RTL of 7827e1a) | signoff bench |
-| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,039 routed (slice-route-9). Top 62,047 at synthesis (57,507 logic cells without buffers and ties), 95,226 after global route (top-route-4); 107,311 cells in the top's rows after global route (top-route-6, with 12,720 + 2,652 + 8,755 hold buffers) | runs/top_route.rst |
+| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,039 routed (slice-route-9). Top 62,047 at synthesis (57,507 logic cells without buffers and ties), 95,226 after global route (top-route-4); 107,311 cells in the top's rows after global route (top-route-6, with 12,720 + 2,652 + 8,755 hold buffers); 101,037 in top-route-7 (12,886 + 75 + 3,554) | runs/top_route.rst |
 | SLVT share | at most 35% of cells | slice 13.9% routed (slice-route-9), top 14.2% at synthesis | |
 | Slice utilization | 53% | 45.6% routed in a 129.87 um outline (slice-route-9); 53% would take 124.02 um (specification, Slice outline) | runs/slice_route.rst |
 | Channels between slices | at most 10 um | 9.67 um (top floorplan of top-grt-3, unchanged since) | |
 | Routing layers | slices M1 to M5, top M1 to M7, M8 and M9 power | flow settings, checked on the placed slice by `scripts/check_floorplan.tcl` | |
 | Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% on cells and nets, 10% on SRAMs | in the constraints of both levels, and read by the slice's sign-off run | |
 | I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in its sign-off run (slice-route-9); the top's are read by its sign-off run (sdc check, top-route-2) | |
-| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run (slice-route-9); top (top-route-6): +8.1 ps after its tree (12,720 hold buffers and 2,652 in front of the pins that the repair left), -54.7 ps on global-route parasitics after 8,755 more; routed, in top-signoff-3: -51.4 ps at FF (983 endpoints, -13.3 ns), -32.1 ps at TT and -13.7 ps at SS | runs/slice_route.rst, runs/top_route.rst |
-| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS, routed (slice-route-9). Top: from the port across both routed levels, insertion 967.2 ps and skew 192.2 ps at SS (`make clock-hierarchy`, top-route-6); the top's port registers within 81.9 ps of their mean arrival at SS against 50 ps (top-signoff-3). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
-| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.445% (sign-off run of slice-route-9); top 3.27% on VDD and 3.79% on VSS against 2.0% (top-route-6 without its ECO, `--only power,ir`), worst beside the clock root | |
-| Power | each SRAM at 4 mW | slice 17.4 mW on the workload (slice-route-9); top 180.4 mW on its workload, each slice counted at 17.44 mW, power check passed (top-route-6 without its ECO, `--only power,ir`) | |
+| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run (slice-route-9); top (top-route-6): +8.1 ps after its tree (12,720 hold buffers and 2,652 in front of the pins that the repair left), -54.7 ps on global-route parasitics after 8,755 more; routed, in top-signoff-3: -51.4 ps at FF (983 endpoints, -13.3 ns), -32.1 ps at TT and -13.7 ps at SS. top-route-7: +14.8 ps after its tree (12,886 hold buffers and 75 in front of pins), -19.2 ps at global route after 3,554 more; routed, in sign-off's slack check: -27.5 ps at FF (690 endpoints, -5.0 ns), -13.4 ps at TT, met at SS | runs/slice_route.rst, runs/top_route.rst |
+| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS, routed (slice-route-9). Top: from the port across both routed levels, insertion 967.2 ps and skew 192.2 ps at SS (`make clock-hierarchy`, top-route-6); the top's port registers within 81.9 ps of their mean arrival at SS against 50 ps (top-signoff-3), and within 39.9 ps in top-route-7, whose clock checks all pass (clock slew at most 43.0 ps at TT). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
+| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.445% (sign-off run of slice-route-9); top 2.57% on VDD and 2.58% on VSS against 2.0%, worst inside u_slice_5 and u_slice_7 at mid-height (top-route-7, M8 pairs 12 um apart); top-route-6 had 3.27% and 3.79% in the north band of the top logic | runs/top_route.rst |
+| Power | each SRAM at 4 mW | slice 17.4 mW on the workload (slice-route-9); top: power check passes on top-route-7 and on top-route-6 (180.4 mW on its workload, each slice counted at 17.44 mW) | |
 
 ## Status
 
@@ -73,6 +78,7 @@ Sign-off so far:
 | routing | open: 6 markers in one spot at the east column's mouth | no marker (as for lvs) |
 | electrical | open: slew over 320 ps on 237 pins at SS | open: slew over 320 ps on 1,665 pins at SS (worst 824.7 ps) |
 | levels | not applicable | open: the slice's whole run says OPEN |
+| top-route-7 (`--only slack,electrical,clocks,power,ir`, not a whole run) | | slack open (setup -164.7 ps at SS, hold -27.5 ps at FF), electrical open (335 slew pins at SS), ir open (2.57% VDD, 2.58% VSS), clocks and power pass (179.2 mW); the run says FAIL only because the clocks row was to be removed, which is done |
 | `signoff run --early` | pass on the placed slice | on the synthesized top, with one row in `signoff/pending` for the locked limits' ECO mode |
 
 The project's own checks:
@@ -126,12 +132,17 @@ Work that is closed:
 - the top routed to GDS without a router marker or a short (top-route-6,
   on the routed slice's views), and its whole sign-off run top-signoff-3,
   in which lvs and routing are clean,
+- the top's clock checks (port register skew and clock slew at every
+  corner) on top-route-7, in sign-off's clocks check,
 - CI as described below.
 
 Work that is open:
 
-- The top's timing: top-route-6 misses setup by 268.9 ps at SS and hold
-  by 51.4 ps at FF in top-signoff-3. At its global route, 8,755 hold
+- A whole sign-off run on top-route-7, whose routing, lvs and drc have
+  not been through sign-off: its router left 24 markers (7 shorts) at
+  the north end of the top logic, where the top logic is densest.
+- The top's timing: top-route-7 misses setup by 164.7 ps at SS and hold
+  by 27.5 ps at FF (top-route-6: 268.9 ps and 51.4 ps in top-signoff-3). At its global route, 8,755 hold
   buffers checked against setup on the placement estimate only took
   setup from -36.6 to -181.2 ps; bounded by each path's setup slack on
   the routes' parasitics (top-grt-7) 7,831 buffers left -88.7 ps, and
@@ -148,14 +159,12 @@ Work that is open:
   cells not to use and its repair put in HB1xp67 delay cells as wire
   repeaters (392.8 ps for one). `eco_repair` now applies the list; the
   mended stage has not run and is off by default (`TOP_ECO=1` runs it).
-- The top's slew: 1,665 pins over 320 ps at SS (worst 824.7 ps), which
-  only the ECO stage repairs on the extracted routes.
+- The top's slew: 335 pins over 320 ps at SS in top-route-7 (worst
+  884.5 ps; top-route-6: 1,665), which only the ECO stage repairs on the
+  extracted routes.
 - The top's drc: M6.W.3 and M7.W.3 at the trunk's double-width wire ends
   (the trunk is now three widths wide, commit b78807f, not yet run), and
   2 M4.S.2 markers.
-- The top's clocks: port registers up to 81.9 ps from their mean arrival
-  against 50 ps, and 2 clock pins of the clk_reg tree at 84.3 ps of slew
-  at TT against 60 ps.
 - The slice's route: 6 markers (2 shorts) in one spot at the east
   column's mouth; rerouting their nets in the ECO stage did not converge.
 - The slice's slew: 237 pins over 320 ps at SS, most of them made by the
@@ -166,8 +175,9 @@ Work that is open:
   inside the slice, against 590 ps. In this floorplan a double-width
   trunk is bounded at about 590 ps, so the limit is not expected to be
   met (`runs/top_clock.rst`).
-- The top's IR drop (3.79% on VSS and 3.27% on VDD against 2.0% in
-  top-route-6), which needs a denser grid at the clock root.
+- The top's IR drop: 2.57% on VDD and 2.58% on VSS against 2.0% in
+  top-route-7, now worst inside the slices at mid-height, after the
+  denser M8 grid cured the north band (3.27% and 3.79% in top-route-6).
 - The top's own logic is 62,047 cells at synthesis, 3.7 times its estimate
   of 17,000, mostly in the gather buffers, the lane queues and the skid
   buffer; the locked cell ceiling is not met.
