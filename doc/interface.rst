@@ -243,8 +243,11 @@ A request is held on ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` steady until ``reg_ack`` is high for one ``clk_reg`` cycle. Drop
 ``reg_req`` in the cycle after ``reg_ack``. You may raise the next request in
 the following cycle, and the unit takes it once its handshake has returned to
-idle. Read data is valid in the cycle in which ``reg_ack`` is high. A request
-takes about eight ``clk_reg`` cycles.
+idle. Read data is valid in the cycle in which ``reg_ack`` is high, and
+``reg_rdata`` keeps it until the next ``reg_ack``. It can change in between
+only when a register or core reset falls in the cycle of an acknowledge, which
+hides ``reg_ack`` but not its data. A request takes about eight
+``clk_reg`` cycles.
 
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table, or whose two low bits are not zero, reads zero and ignores writes,

@@ -315,6 +315,11 @@ sends each slot with a non-zero count as a group record, and writes the slot
 back as empty. It sends the done marker on its gather link once its groups and
 its spilled rows of the batch have left.
 
+A slice that has taken no row since its last drain holds an empty table, so it
+skips the write-back and the read and sends its done marker at once. A batch
+without rows therefore offers its ``m_axis_tlast`` beat within 64 ``clk_core``
+cycles of its tlast beat.
+
 Clear after reset
 ~~~~~~~~~~~~~~~~~
 

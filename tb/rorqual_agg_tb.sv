@@ -32,6 +32,9 @@ module rorqual_agg_tb;
   localparam int REG_TIMEOUT = 150;
   localparam int WAIT_TIMEOUT = 50000;
 
+  // a batch without rows offers its last beat within this many core cycles
+  localparam int EMPTY_BATCH_CYCLES = 64;
+
   localparam string CASE_BEATS = "tests/cases/model_case.beats.hex";
   localparam string CASE_TOTALS = "tests/cases/model_case.totals.hex";
   localparam int CASE_BEATS_MAX = 16384;
@@ -137,6 +140,9 @@ module rorqual_agg_tb;
 
   // register port tracking
   bit reg_ack_previous = 1'b0;
+  logic [31:0] reg_rdata_previous = 'x;
+  bit reset_recent = 1'b0;
+  bit reset_recent_previous = 1'b0;
   realtime reg_request_time = 0.0;
   realtime reg_ack_time = 0.0;
 
@@ -172,6 +178,7 @@ module rorqual_agg_tb;
   int unsigned batch_output_beats = 0;
   longint unsigned batch_first_cycle = 0;
   longint unsigned batch_last_cycle = 0;
+  longint unsigned batch_offer_cycle = 0;
   logic [31:0] batch_seed = SEED_RESET;
   int batch_limit = LIMIT_RESET;
   bit batch_config_known = 1'b1;
@@ -340,6 +347,9 @@ module rorqual_agg_tb;
     end
     output_stalled = m_axis_tvalid && !m_axis_tready;
     output_held = beat;
+    if (m_axis_tvalid && m_axis_tlast && batch_closing && batch_offer_cycle == 0) begin
+      batch_offer_cycle = cycle;
+    end
     if (m_axis_tvalid && m_axis_tready) begin
       take_output();
     end
@@ -389,8 +399,25 @@ module rorqual_agg_tb;
         end
         last_progress = $realtime;
       end
+
+      // check that read data holds between acknowledges
+      // A reset in the acknowledge cycle or the one before hides reg_ack but not its data.
+      if (!rst_reg_n || !rst_core_n) begin
+        reset_recent = 1'b1;
+      end
+      if (reg_rdata !== reg_rdata_previous && !$isunknown(reg_rdata_previous) && !reg_ack &&
+          !reset_recent && !reset_recent_previous) begin
+        fail($sformatf("reg_rdata changed from %08x to %08x without reg_ack", reg_rdata_previous, reg_rdata));
+      end
     end
     reg_ack_previous = reg_ack;
+    reg_rdata_previous = reg_rdata;
+    reset_recent_previous = reset_recent || !rst_reg_n || !rst_core_n;
+    reset_recent = 1'b0;
+  end
+
+  always @(negedge rst_reg_n or negedge rst_core_n) begin
+    reset_recent = 1'b1;
   end
 
   always @(negedge rst_reg_n) begin
@@ -433,6 +460,7 @@ module rorqual_agg_tb;
     seen_spill.delete();
     batch_open = 1'b0;
     batch_closing = 1'b0;
+    batch_offer_cycle = 0;
     batch_beats = 0;
     batch_rows = 0;
     batch_merged = 0;
@@ -603,6 +631,10 @@ module rorqual_agg_tb;
     end
     if (batch_beats == 1 && batch_rows == 0 && batch_output_beats != 1) begin
       fail($sformatf("empty batch gave %0d output beats instead of one", batch_output_beats));
+    end
+    if (batch_rows == 0 && batch_offer_cycle - batch_last_cycle > EMPTY_BATCH_CYCLES) begin
+      fail($sformatf("batch %0d without rows offered its last beat %0d cycles after its tlast beat (limit %0d)",
+                     batches_done, batch_offer_cycle - batch_last_cycle, EMPTY_BATCH_CYCLES));
     end
 
     analyse_batch();
