@@ -484,3 +484,23 @@ Runs
      - 24 router markers (7 shorts, 1 cut short) after ten passes; sign-off drc not run
      - 101,037 cells in the rows after global route, cell area 14,230 um2
      - top_route.rst
+   * - slice-route-9
+     - agg_slice
+     - GDS, rebuilt a third time on a new machine (same figures)
+     - +0.8 ps at SS
+     - 0
+     - +3.6 ps at FF
+     - 0
+     - 6 router markers
+     - 28,039 cells, 45.6% utilization
+     - slice_route.rst
+   * - top-grt-8
+     - rorqual_agg
+     - global route (input pins four tracks apart, 40 ps setup margin at global route, placement on 14 threads; detailed route stopped for time; not adopted)
+     - -85.9 ps at global route
+     - -2.3 ns
+     - -91.9 ps at global route (-12.7 ns)
+     - 0
+     - not run
+     - 109,037 cells in the rows after global route
+     - top_route.rst

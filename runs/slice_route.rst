@@ -769,3 +769,17 @@ Coverage is now 99.7% of lines (334 of 335) and 99.0% of branches (99 of
 100; ``rtl/agg_drain.sv:125`` is the one line and branch left); mutants
 93.3%, control mutants 70.0% (at the limit, the same two survivors);
 power 17.4 mW; IR drop 0.445% on VDD and 0.427% on VSS.
+
+slice-route-9 rebuilt again
+---------------------------
+
+The build folder was lost with the machine once more, and the slice was
+rebuilt from the committed flow with the same commands and thread counts:
+``make slice-cts SLICE_THREADS=8``, then ``make slice-abstract
+SLICE_ABSTRACT_STAGE=6_final SLICE_THREADS=6``. The tree stage took 22
+minutes from synthesis on, the later stages and the views about 100
+minutes. Every figure checked repeated slice-route-9's: 13 slew misses and
+26 buffers after the tree, 904 hold buffers for 580 endpoints, 6
+violations after the detailed route's 20 passes, 28,039 standard cells,
+45.6% utilization, 13.9% SLVT, setup +0.8 ps at SS and hold +3.6 ps at FF
+in the final report. No sign-off run was made on this rebuild.

@@ -45,6 +45,17 @@ ir run again alone after the machine ran out of memory in that run. The
 ECO stage (commit 851c88b, mended in eb512fa) is off by default and has
 not run since. The design is not signed off.
 
+The build folder was lost with the machine before the last pass. That
+pass rebuilt the slice with slice-route-9's figures and tried two changes
+on a new top layout, top-grt-8 (input pins four tracks apart, a setup
+margin at global route). It reached global route with hold 72.7 ps worse
+than top-route-7, so neither change was adopted, and its detailed route
+was stopped for time (`runs/top_route.rst`). top-route-7's database is
+therefore not on this machine, and its figures below come from its
+records. The testbench gained two checks from the specification in that
+pass (read data held between acknowledges, and an empty batch ending
+within 64 cycles), which catch two of the top's former survivors.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9, after 61 swaps to SLVT on the routed database). Top (top-route-6): +1.3 ps after its tree on placement parasitics, -36.6 ps after the setup repair at global route and -181.2 ps after that stage's 8,755 hold buffers (global-route parasitics); routed, in its sign-off run top-signoff-3: -268.9 ps at SS (731 endpoints, -31.6 ns), -2.0 ps at TT. top-route-7: -86.4 ps at global route; routed, in sign-off's slack check: -164.7 ps at SS (366 endpoints, -11.2 ns) | runs/slice_route.rst, runs/top_route.rst |
@@ -67,7 +78,7 @@ Sign-off so far:
 
 | Check | agg_slice (slice-route-9 rebuilt, whole run slice-signoff-10, SIGNOFF OPEN) | rorqual_agg (top-route-6 without its ECO, whole run top-signoff-3, SIGNOFF FAIL) |
 |---|---|---|
-| lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18`; coverage lines 99.7%, branches 99.0%) | pass (survivors `agg_reg_bridge.sv:100`, `agg_bank.sv:138` and `agg_bank.sv:214` in the draw of all mutants, `agg_drain.sv:136` in the control draw) |
+| lock, design, bench, coverage, mutants | pass (mutants 93.3%, control 70.0% at its limit; survivors `agg_bank.sv:138` and `agg_round_robin.sv:18` in the draw of all mutants, and six in the control draw: `agg_round_robin.sv:28` twice, `agg_bank.sv:159` twice, `agg_slice.sv:303` and `agg_bank.sv:214`; coverage lines 99.7%, branches 99.0%) | pass; in `signoff run --only lock,design,bench,mutants` on the bench with its two new checks, survivors `agg_bank.sv:138` and `agg_bank.sv:214` in the draw of all mutants, none in the control draw (`agg_reg_bridge.sv:100` and `agg_drain.sv:136` are now caught by the model_case and batch_edges runs) |
 | corners, parasitics, constrained, exceptions, crossings, equiv, rtl, grid, macros, placement, structure, gatesim | pass | pass |
 | power, ir | pass (ir 0.445%) | stopped with an error in top-signoff-3 (the machine ran out of memory while their simulation compiled); run again alone: power passes (180.4 mW), ir open (3.27% on VDD, 3.79% on VSS against 2.0%) |
 | size, sdc | pass | open: size (57,507 logic cells against 51,000), sdc (the locked limits' ECO-mode entries) |
@@ -181,7 +192,19 @@ Work that is open:
 - The top's own logic is 62,047 cells at synthesis, 3.7 times its estimate
   of 17,000, mostly in the gather buffers, the lane queues and the skid
   buffer; the locked cell ceiling is not met.
-- The slice's two surviving control mutants, which need better tests.
+- Surviving mutants. At the slice, `agg_bank.sv:159` (stuck at 0 twice:
+  a row's hit on an entry that waits for write-back) shows that the
+  slice's bench does not reach a row arriving for an address whose
+  write-back is pending, and needs a directed test. The others change
+  only the order in which the round-robin arbiters serve waiting rows and
+  write-backs (`agg_bank.sv:138`, `agg_round_robin.sv:18` and `:28`),
+  which the specification does not fix and the ports do not show, the
+  record clock gate's enable (`agg_slice.sv:303`, stuck at 1), or an SRAM
+  enabled on idle cycles whose read nothing uses (`agg_bank.sv:214`);
+  the top's two survivors are of the last and the first kind.
+- The top-grt-8 trial: it does not tell whether the wider input pin row
+  would cure the router's markers, because its placement also changed
+  with the thread count. The next trial changes one thing at a time.
 - The hand-off views and the ECO revision.
 
 The design is not signed off.
