@@ -69,6 +69,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
 # the detailed routes. The hook hands the margin to the repair as
 # SLEW_MARGIN, so that placement's repair keeps none.
 export TOP_GRT_SLEW_MARGIN = 20
+# Setup is repaired there with a margin, handed to the repair as
+# SETUP_SLACK_MARGIN: top-route-7 lost 78.3 ps of worst slack from global
+# route (-86.4 ps) to the final extraction (-164.7 ps).
+export TOP_GRT_SETUP_MARGIN = 40
 
 # Global route capacity on M6 and M7 (top_grt_pre.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl

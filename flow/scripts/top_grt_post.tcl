@@ -48,8 +48,12 @@ proc top_grt_repair {args} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+# The setup repair keeps TOP_GRT_SETUP_MARGIN (route.mk) in hand for what
+# the detailed routes take
 global_route -start_incremental
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)
 top_grt_repair -setup
+set ::env(SETUP_SLACK_MARGIN) 0
 if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
   top_grt_repair -hold
 }

@@ -79,7 +79,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 set input_pins [concat $lanes_west s_axis_tvalid s_axis_tready s_axis_tlast $lanes_east]
-set input_step [expr {3 * $m5_pitch}]
+# Four M5 tracks apart (100.4 um in all): at three (75.3 um), the 24
+# markers that top-route-7's detailed route left all lay at the west end
+# of this row, 3 to 8 um below the north edge (runs/top_route.rst)
+set input_step [expr {4 * $m5_pitch}]
 set input_start [top_on_track [expr {$centre - [llength $input_pins] * $input_step / 2.0}] $m5_offset $m5_pitch]
 set input_end [top_place_row $input_pins M5 north $input_start $input_step $vertical_size]
 
