@@ -40,7 +40,8 @@ belong to the first full pass or to sign-off and have no result yet.
      - A write-back buffer per bank forwards pending entries. A row whose slot
        is pending reads no SRAM, a newer merge replaces the pending entry, and
        entries are written when the bank is idle or the buffer is full.
-     - Bench run workload (batches of 1, 8 and 32 keys), bench run hot_key,
+     - Bench run workload (batches of 1, 8 and 32 keys), bench run hot_key
+       (with one key at a home in each of the 32 banks in turn),
        performance model table (specification, section Performance model)
    * - R3
      - Four-row lane queues and 4 link credits at 60% load. The credit loop

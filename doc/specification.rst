@@ -264,6 +264,12 @@ the bank that the SRAM does not have yet.
   previous cycle and with all buffer entries, picks the newest match, and uses
   the SRAM data only when nothing matches.
 
+A row whose slot is pending also launches when the buffer counts as full, and
+reserves no entry, so a hot slot takes one row per cycle in every bank: one
+key in every lane at one beat per cycle keeps the input at eight rows per
+cycle (at least 7,800 rows per 1,000 cycles over a batch of 600 beats)
+whatever the bank of its home slot.
+
 An entry stays available for forwarding after its SRAM write until every row
 arbitrated up to and including the cycle of that write has passed merge. Such a
 row either skipped its SRAM read because the slot was pending or read the value

@@ -34,6 +34,10 @@ module rorqual_agg_tb;
 
   // a batch without rows offers its last beat within this many core cycles
   localparam int EMPTY_BATCH_CYCLES = 64;
+  // A hot slot at one row per cycle keeps one key in every lane at 8,000 rows per kcycle; 600 beats
+  // let a bank at three rows in four cycles fall to about 6,700 (hot_slot_banks in test_hot_key)
+  localparam int HOT_SLOT_BEATS = 600;
+  localparam int HOT_SLOT_RATE = 7800;
 
   localparam string CASE_BEATS = "tests/cases/model_case.beats.hex";
   localparam string CASE_TOTALS = "tests/cases/model_case.totals.hex";
@@ -1401,7 +1405,47 @@ module rorqual_agg_tb;
       end
     end
     run_batch();
+    hot_slot_banks();
     check_counters();
+  endtask
+
+  // Part of the hot_key run: one key at one home slot in every lane, a beat every cycle, at each of the 32
+  // banks in turn. The specification (Forwarding and write-back buffer) has a hot slot take one row per
+  // cycle, so the input must stay at eight rows per cycle: a bank that reads its SRAM for a slot pending in its write-back
+  // buffer, or holds a buffer entry for such a row, takes fewer, and the lane queues' combining absorbs
+  // the loss only for a few tens of beats.
+  task automatic hot_slot_banks();
+    beat_t beat;
+    logic [31:0] key;
+    logic [12:0] home;
+    int unsigned lowest;
+    lowest = 32'hFFFF_FFFF;
+    input_idle_percent = 0;
+    output_ready_percent = 100;
+    for (int bank = 0; bank < 32; bank++) begin
+      // slot s lies in slice s div 1024 and bank s mod 4; the offset in the slice stays below 1024
+      home = 13'((bank / 4) * 1024 + 4 * (16 + 7 * bank) + bank % 4);
+      key = key_near(home, 1, seed_model);
+      for (int number = 0; number < HOT_SLOT_BEATS; number++) begin
+        beat = idle_beat();
+        for (int lane = 0; lane < 8; lane++) begin
+          beat = set_lane(beat, lane, key, random32());
+        end
+        beat.last = number == HOT_SLOT_BEATS - 1;
+        input_queue.push_back(beat);
+      end
+      run_batch();
+      note($sformatf("hot_slot: slice %0d bank %0d (slot %0d): %0d rows_per_kcycle",
+                     bank / 4, bank % 4, home, last_rate));
+      if (last_rate < HOT_SLOT_RATE) begin
+        fail($sformatf("hot_slot: one key at slot %0d of slice %0d took %0d rows per kcycle (limit %0d)",
+                       home, bank / 4, last_rate, HOT_SLOT_RATE));
+      end
+      if (last_rate < lowest) begin
+        lowest = last_rate;
+      end
+    end
+    note($sformatf("hot_slot: lowest %0d rows_per_kcycle over 32 banks", lowest));
   endtask
 
   task automatic test_probe_limit(int limit);
