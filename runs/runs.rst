@@ -504,3 +504,23 @@ Runs
      - not run
      - 109,037 cells in the rows after global route
      - top_route.rst
+   * - top-route-8
+     - rorqual_agg
+     - GDS (top-grt-8's layout with the flow of commit 974afbd: input pins four tracks apart, 40 ps setup margin at global route; no ECO); sign-off run lost with the machine
+     - -85.9 ps at global route; -139.8 ps at SS in the flow's final report; -141.5 ps at SS in flat timing
+     - -2.3 ns at global route; -14.8 ns in the flow's final report
+     - -91.9 ps at global route; -85.1 ps in the flow's final report; -87.3 ps at FF in flat timing
+     - 0
+     - 0 router markers after nine passes; sign-off drc not run
+     - 109,037 cells in the rows after global route
+     - top_route.rst
+   * - slice-route-9
+     - agg_slice
+     - GDS, rebuilt a fourth time on a new machine (same figures); whole sign-off run slice-signoff-11, SIGNOFF OPEN on routing, lvs and electrical
+     - +0.8 ps at SS
+     - 0
+     - +3.6 ps at FF
+     - 0
+     - 6 router markers
+     - 28,039 cells, 45.6% utilization
+     - slice_route.rst

@@ -783,3 +783,28 @@ minutes. Every figure checked repeated slice-route-9's: 13 slew misses and
 violations after the detailed route's 20 passes, 28,039 standard cells,
 45.6% utilization, 13.9% SLVT, setup +0.8 ps at SS and hold +3.6 ps at FF
 in the final report. No sign-off run was made on this rebuild.
+
+slice-route-9 rebuilt a fourth time, and sign-off run slice-signoff-11
+----------------------------------------------------------------------
+
+The machine was replaced once more, with an empty build folder, and the
+slice was rebuilt from the committed flow with the same commands and
+thread counts: ``make slice-cts SLICE_THREADS=8``, then ``make
+slice-abstract SLICE_ABSTRACT_STAGE=6_final SLICE_THREADS=6``. On this
+machine the tree stage took 13 minutes from synthesis on, and the later
+stages and the views 77 (detailed route 63 minutes, peak 13.2 GB). Every
+figure checked repeated slice-route-9's: 6 violations after the detailed
+route, 28,039 standard cells, 45.6% utilization, 13.9% SLVT, setup
++0.8 ps at SS and hold +3.6 ps at FF in the final report.
+
+Sign-off (slice-signoff-11): ``signoff run signoff/agg_slice.toml -j 3
+--record``, 53 minutes, on the bench of commit 5192e09 (the hot_key run
+now sends one key at a home in each of the 32 banks). SIGNOFF OPEN on
+routing, lvs and electrical, the same three items as slice-signoff-10
+with the same figures (6 router markers with 2 shorts at the east
+column's mouth; 237 slew pins at SS, 62 at TT, 54 at FF); 24 checks
+pass. Mutants 93.3% of all and 80.0% of the control draw (slice-signoff-10:
+70.0%): the two control survivors at ``agg_bank.sv:159`` are now caught
+by the hot_key run. Coverage 99.7% of lines and 99.0% of branches;
+power 17.4 mW; IR drop 0.445%. The figures written to
+``runs/signoff.csv`` equal the last ones recorded.
