@@ -53,8 +53,10 @@ slice from the committed flow (every figure repeated slice-route-9's)
 and ran its whole sign-off again (slice-signoff-11), and rebuilt the top
 from synthesis with the flow of commit 974afbd on 14 threads, to route
 top-route-8 again and run its whole sign-off; its placement repeated
-top-grt-8's (setup -50.4 ps on the placement estimate). How far that
-rebuild went is recorded in `runs/top_route.rst`.
+top-grt-8's (setup -50.4 ps on the placement estimate). That rebuild reached GDS with top-route-8's figures (0 router markers,
+setup -139.8 ps and hold -85.1 ps in the final report); its whole
+sign-off run is open (`runs/top_route.rst`). Figures in this file come
+from commit ffa785c's records and the runs they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
