@@ -34,14 +34,22 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en at its level in each sign-off mode: low in func, high in
-# shift, where the tester shifts every chain. The flow leaves it free,
-# because OpenSTA passes no clock through an ICG whose SE is held at 1 and
-# the gated flops would then get no hold repair on their shift paths.
+# Hold the scan enable at its level in each sign-off mode
+# In func the scan_en port is held low. In shift the SE pins of the scan
+# flops are held high instead of the port: OpenSTA passes no clock through an
+# ICG whose test enable is held at 1, so holding the port would leave every
+# flop behind an agg_clock_gate without a clock. With the gates' test enables
+# free, their clocks reach those flops and the shift paths are timed. The flow
+# leaves scan_en free, so the same hold repair covers both modes.
 if {$slice_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$slice_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*" *]
+  # A netlist from before scan insertion has no scan flop and no shift
+  # path, and keeps scan_en free.
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 }
 
 # Group the ports

@@ -39,13 +39,21 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
-# Sign-off holds scan_en at its level in each mode. The flow leaves it free,
-# because OpenSTA passes no clock through an ICG whose test enable is held at
-# 1, and the flops behind it would then get no hold repair on shift paths.
+# Sign-off holds the scan enable at its level in each mode: the scan_en port
+# low in func, and in shift the SE pins of the scan flops high instead of the
+# port. OpenSTA passes no clock through an ICG whose test enable is held at 1,
+# so holding the port would leave the flops behind each agg_clock_gate without
+# a clock; with the gates' test enables free, their shift paths are timed. The
+# flow leaves scan_en free, so the same hold repair covers both modes.
 if {$agg_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$agg_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*" *]
+  # A netlist from before scan insertion has no scan flop and no shift
+  # path, and keeps scan_en free.
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 }
 
 # port budgets from the mean clock arrival at the registers
