@@ -14,18 +14,19 @@ SLICE_PLACED := build/agg_slice/results/asap7/agg_slice/base/3_place.odb
 TOP_NETLIST := build/rorqual_agg/results/asap7/rorqual_agg/base/1_2_yosys.v
 SLICE_MAX_LAYER = $(shell awk '$$2 == "MAX_ROUTING_LAYER" {print $$4}' flow/agg_slice/floorplan.mk)
 
-.PHONY: help ci test function bench sim slice-unit perf hash trunk-bound model-case check-floorplan slice-early top-early \
+.PHONY: help ci test function bench sim slice-unit perf hash trunk-bound model-case check-floorplan check-floorplan-top slice-early top-early \
   signoff
 
 help:
 	@echo "make ci               the landing checks (the README's test command)"
-	@echo "make function         sign-off design, bench and mutants at both levels"
+	@echo "make function         sign-off design, bench, mutants and coverage at both levels"
 	@echo "make sim TEST=name    one testbench run in Verilator, for debugging"
 	@echo "make perf             the performance model's tables"
 	@echo "make hash             the hash spread and dependence check"
 	@echo "make trunk-bound      delay of a repeated clock trunk per 100 um at SS"
 	@echo "make slice-place      slice flow through detailed placement"
 	@echo "make top-place        top-level flow through detailed placement"
+	@echo "make check-floorplan  floorplan and scan targets on the placed slice (-top: on the placed top)"
 	@echo "make signoff          both levels to GDS, then sign-off and the own checks"
 
 # Landing checks
@@ -34,8 +35,8 @@ ci test:
 
 # Sign-off of the function at both levels
 function:
-	signoff run signoff/agg_slice.toml --only lock,design,bench,mutants --out build/signoff/function_agg_slice
-	signoff run signoff/rorqual_agg.toml --only lock,design,bench,mutants --out build/signoff/function_rorqual_agg
+	signoff run signoff/agg_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/function_agg_slice
+	signoff run signoff/rorqual_agg.toml --only lock,design,bench,mutants,coverage --out build/signoff/function_rorqual_agg
 
 bench:
 	signoff run signoff/rorqual_agg.toml --only lock,design,bench --out build/signoff/bench_rorqual_agg
@@ -77,12 +78,25 @@ model-case:
 	$(PYTHON) model/agg_model.py --check tests/cases/model_case
 
 # Floorplan and scan targets on the placed slice, then on a spoiled copy
+# A miss that signoff/pending lists is reported as open. The spoiled copy is
+# read without that list, so every miss fails there.
+TOP_PLACED := build/rorqual_agg/results/asap7/rorqual_agg/base/3_place.odb
+TOP_MAX_LAYER = $(shell awk '$$2 == "MAX_ROUTING_LAYER" {print $$4}' flow/rorqual_agg/config.mk)
+
 check-floorplan: slice-place
 	CHECK_ODB=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_MAX_LAYER=M5 MAX_ROUTING_LAYER=$(SLICE_MAX_LAYER) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 	@echo "check-floorplan: the same checks on a spoiled copy must fail"
-	! CHECK_SPOIL=1 CHECK_ODB=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_MAX_LAYER=M5 MAX_ROUTING_LAYER=$(SLICE_MAX_LAYER) \
+	! CHECK_SPOIL=1 CHECK_PENDING=/dev/null CHECK_ODB=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_MAX_LAYER=M5 \
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_LAYER) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The same on the placed top
+check-floorplan-top: top-place
+	CHECK_ODB=$(TOP_PLACED) CHECK_LEVEL=top CHECK_MAX_LAYER=M7 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+	@echo "check-floorplan-top: the same checks on a spoiled copy must fail"
+	! CHECK_SPOIL=1 CHECK_PENDING=/dev/null CHECK_ODB=$(TOP_PLACED) CHECK_LEVEL=top CHECK_MAX_LAYER=M7 \
+	  MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # Constraints and taps before routing
 slice-early: slice-place
@@ -104,6 +118,8 @@ signoff:
 	signoff run -j $(SIGNOFF_CORES) signoff/agg_slice.toml --out build/signoff/agg_slice || status=1; \
 	signoff run -j $(SIGNOFF_CORES) signoff/rorqual_agg.toml --out build/signoff/rorqual_agg || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-top || status=1; \
 	exit $$status
 
 include flow/agg_slice.mk

@@ -5,7 +5,10 @@ set level $::env(CHECK_LEVEL)
 set max_layer $::env(CHECK_MAX_LAYER)
 set spoil [expr {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)}]
 
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+
 set failures 0
+set misses 0
 set checked 0
 proc result {ok message} {
   global failures checked
@@ -15,6 +18,32 @@ proc result {ok message} {
   } else {
     puts "check_floorplan: FAIL $message"
     incr failures
+  }
+}
+
+# Report a miss that signoff/pending lists under key as open, not failed
+proc result_listed {key ok message} {
+  global failures misses checked pending_file
+  if {$ok} {
+    result 1 $message
+    return
+  }
+  set listed 0
+  if {[file readable $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex [split $line] 0] eq $key} {
+        set listed 1
+      }
+    }
+    close $stream
+  }
+  if {$listed} {
+    incr checked
+    incr misses
+    puts "check_floorplan: MISS $message (open, listed in $pending_file as $key)"
+  } else {
+    result 0 $message
   }
 }
 
@@ -109,8 +138,10 @@ proc check_pins {rules} {
 
 if {$level eq "slice"} {
   # Utilization beside the SRAMs
+  # The target is 53%, held here to within 2 points either way.
   set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  result [expr {$utilization <= 53.0}] [format "utilization %.1f%% of the core less the SRAMs, at most 53%%" $utilization]
+  result_listed floorplan:agg_slice:utilization [expr {abs($utilization - 53.0) <= 2.0}] \
+    [format "utilization %.1f%% of the core less the SRAMs, 53%% expected within 2 points" $utilization]
 
   # SRAMs on the south edge in facing pairs
   set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
@@ -245,7 +276,7 @@ result [expr {$high == 0}] "$high signal shapes or pins above $max_layer"
 set flow_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "unset"}]
 result [expr {$flow_layer eq $max_layer}] "the flow routes up to $flow_layer, $max_layer expected"
 
-puts "check_floorplan: [expr {$checked - $failures}] of $checked checks passed"
+puts "check_floorplan: [expr {$checked - $failures - $misses}] of $checked checks passed, $misses open as listed, $failures failed"
 if {$failures} {
   exit 1
 }

@@ -29,8 +29,8 @@ step() {
 }
 
 # function checks at both levels
-step slice_function signoff run signoff/agg_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_agg_slice
-step top_function signoff run signoff/rorqual_agg.toml --only lock,design,bench,mutants --out build/signoff/ci_rorqual_agg
+step slice_function signoff run signoff/agg_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_agg_slice
+step top_function signoff run signoff/rorqual_agg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rorqual_agg
 
 # slice unit testbench and the hash check
 step slice_unit make slice-unit
@@ -50,6 +50,10 @@ step scan_flush_bad make scan-flush-bad
 # top level netlist
 step top_synth make top-synth
 step top_early make top-early SLICE_ABSTRACT_STAGE=3_place
+
+# top level placed on the slice's placement views, and its floorplan targets
+step top_place make top-place SLICE_ABSTRACT_STAGE=3_place TOP_THREADS=12
+step top_floorplan_check make check-floorplan-top SLICE_ABSTRACT_STAGE=3_place TOP_THREADS=12
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
