@@ -114,7 +114,8 @@ Each input has a lane queue, and any row in a queue may request its slice.
 The allocator is separable and input-first, as described in the OpenSoC Fabric
 paper, section 3, router and allocators:
 
-1. Each input picks one of its requesting rows with a round-robin arbiter.
+1. Each input picks one of the slices that its rows request with a
+   round-robin arbiter, and requests it with its oldest row for that slice.
 2. Each output picks one of the inputs that request it with a round-robin
    arbiter.
 
@@ -138,7 +139,9 @@ compared with the rows waiting in that queue. If one has the same key and the
 two counts add up to 8 or less, the new row is added into it (count and sum)
 and takes no entry. The comparison is made one stage ahead of the write, and
 the matched entry is held back from the allocator for that cycle, so a row is
-never added into an entry that is leaving. Counters then count a combined row
+never added into an entry that is leaving. The row ahead in the same queue,
+which is written in that cycle, is compared too, so rows of one key that
+follow each other combine. Counters then count a combined row
 once (interface description, section Combining rows).
 
 Credits
@@ -280,8 +283,8 @@ The buffer counts as full when its free entries, with retained entries counted
 as taken, are no more than the bank's rows in flight (arbitrated and not yet
 written back). A bank reads or writes at most once per cycle, so its retained
 entries and its rows in flight together number at most three, the cycles from
-arbitration to merge. The buffer therefore holds three entries beyond the four
-planned for pending writes.
+arbitration to merge. The buffer holds four entries in all, which its pending
+and retained entries and the reservations of rows in flight share.
 
 Retry queue
 ~~~~~~~~~~~
@@ -332,8 +335,7 @@ Clear after reset
 After a core reset each slice writes an empty entry to all 256 addresses of
 its four banks, with the banks in parallel. It gives its row credits only after
 the clear, so the top level knows that the table is clear when all slices have
-given all their credits. Until then ``STATUS.CLEARING`` reads 1 and the input
-stream accepts nothing.
+given all their credits. Until then the input stream accepts nothing.
 
 Event counts
 ~~~~~~~~~~~~
@@ -344,7 +346,8 @@ finish a row in the same cycle. Spills are counted as they are sent, one at a
 time. The top adds the counts of neighbouring slices first, carries each pair
 sum to the middle of the strip in a cycle of its own, and then adds the four
 pair sums. There is a register after each step and another in front of the
-counters, so a counter follows its events by six cycles.
+counters. A bank's outcome passes seven registers on its way to its counter,
+so a counter follows its events by at most seven cycles.
 
 Registers and the register port crossing
 ----------------------------------------
@@ -447,11 +450,13 @@ only. Setup is met at SS, and hold at SS and FF. A path between the clocks
 carries a maximum delay of one ``clk_core`` period and no hold check, for the
 reason given in section Registers and the register port crossing.
 
-Sign-off's ``shift`` mode holds ``scan_en`` at 1 by case analysis. Timing in
-the flow leaves ``scan_en`` free. OpenSTA passes no clock through an
-``ICGx1`` whose test enable is held at 1, so with ``scan_en`` held the gated
-flops would get no hold repair on their shift paths, while sign-off times them
-and would find hold failures at FF.
+Sign-off's ``func`` mode holds ``scan_en`` at 0 by case analysis. Its
+``shift`` mode holds the ``SE`` pins of the scan flops at 1 and leaves the
+``scan_en`` port and the clock gates' test enables free, because OpenSTA passes
+no clock through an ``ICGx1`` whose test enable is held at 1. Every flop behind
+a clock gate is then clocked in ``shift`` and its shift paths are timed, setup
+and hold, at SS and FF. Timing in the flow leaves ``scan_en`` free, so hold
+repair covers the shift paths too.
 
 Scan
 ----
@@ -971,8 +976,10 @@ combining cap, the new row is added into that entry (counts and sums added) and
 takes no entry of its own. Its reserved entry is then freed, in the same cycle
 as the entry of a lane merged within its beat. Otherwise the row takes a new
 entry. The comparison is made in the cycle before the row can be granted,
-against the queue registers, so a match that is granted in that same cycle is
-not used and the row takes a new entry.
+against the queue registers and the row ahead, which is written in that cycle,
+so a match that is granted in that same cycle is not used and the row takes a
+new entry. A queue grants the oldest of its rows for the slice that it picks,
+so the rows of a crowded slice combine up to the cap before they leave.
 
 The combining cap sets the range of ``row_count``. A cap of 8 keeps it within
 1 to 8, and keeps ``row_sum`` exact in 35 bits, because eight values of
@@ -1203,6 +1210,12 @@ workload passes with little to spare, and on every set with 12 or more. About
 1% of random sets of 32 keys have 11 or more on one slice. A queue of 10 holds
 up to 12 of 32 keys (4.18) and falls to 3.93 only at 13 keys, which 0.05% of
 random sets reach.
+
+The testbench's hot_key run holds the RTL to the same figure on batches of
+1,000 full beats, one offered in every cycle, with 5 and 6 of 8 keys and 8 of
+16 keys on one slice. Each set must reach at least 4,000 rows per 1,000
+cycles, and the RTL gives 5,563, 4,714 and 4,257 on the key sets that the run
+draws.
 
 Checks
 ~~~~~~

@@ -23,8 +23,7 @@ module agg_conflict
   output logic [LANES-1:0][KEY_W-1:0]          out_key,
   output logic [LANES-1:0][ROW_COUNT_W-1:0]    out_count,
   output logic [LANES-1:0][ROW_SUM_W-1:0]      out_save,
-  output logic [LANES-1:0][ROW_SUM_W-1:0]      out_carry,
-  output logic [3:0]                           out_rows
+  output logic [LANES-1:0][ROW_SUM_W-1:0]      out_carry
 );
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
@@ -45,7 +44,6 @@ module agg_conflict
   logic [LANES-1:0][ROW_COUNT_W-1:0] count;
   logic [GROUPS-1:0]                 joined;
   logic [GROUPS-1:0][ROW_SUM_W-1:0]  both_sum;
-  logic [3:0]                        rows;
 
   logic                              stage_valid;
   logic                              stage_last;
@@ -214,21 +212,5 @@ module agg_conflict
   assign out_count = merge_count;
   assign out_save = merge_save;
   assign out_carry = merge_carry;
-
-  // lanes for the row counter
-  always_comb begin
-    rows = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rows = rows + 4'(in_mask[lane]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_rows <= '0;
-    end else begin
-      out_rows <= in_valid ? rows : '0;
-    end
-  end
 
 endmodule

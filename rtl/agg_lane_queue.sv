@@ -44,6 +44,8 @@ module agg_lane_queue
 
   logic [DEPTH-1:0]                  match;
   logic [DEPTH-1:0]                  lowest_match;
+  logic                              forward;
+  logic [DEPTH-1:0]                  lookup;
   logic [DEPTH-1:0]                  target;
   logic [DEPTH-1:0]                  adding;
   logic [ROW_COUNT_W-1:0]            match_count;
@@ -59,6 +61,8 @@ module agg_lane_queue
   logic [SLICES-1:0]                 new_slice;
   logic [DEPTH-1:0]                  free;
   logic [DEPTH-1:0]                  write_entry;
+  logic [DEPTH-1:0]                  allocate;
+  logic [DEPTH-1:0][DEPTH-1:0]       older;
 
   logic [SLICES-1:0]                 slice_request;
   logic [SLICES-1:0]                 masked_request;
@@ -78,12 +82,12 @@ module agg_lane_queue
   assign leaving = choice_q & {DEPTH{granted_q}};
   assign empty = ~|valid;
 
-  // Look the row up one cycle before it is written. The entries that may be looked
-  // up are exactly the requestable ones, since an entry that the row ahead is added
-  // into or that is being read is kept from both. Taking the flop keeps the grant
-  // of the last cycle off the lookup. The entry that the lookup picks is kept from
-  // the allocator while the row is added, and its count and sum are taken here so
-  // that the add starts from a register.
+  // Look the row up one cycle before it is written, in the requestable entries and
+  // in the entry that the row ahead is written into in this cycle. An entry that is
+  // being read is kept from the lookup, and taking the requestable flop keeps the
+  // grant of the last cycle off it. The entry that the lookup picks is kept from the
+  // allocator while the row is added, and its count and sum are taken here so that
+  // the add starts from a register.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       logic [ROW_COUNT_W:0] total;
@@ -94,6 +98,19 @@ module agg_lane_queue
   end
 
   assign lowest_match = match & (~match + 1'b1);
+
+  // A row of the same key as the row ahead is added into the entry that the row
+  // ahead is written into, whether it takes a new entry or is added into its match,
+  // so that rows of one key in a run combine up to the cap. That entry is never
+  // requestable, so it is never also a match, and it is not read before the add.
+  always_comb begin
+    logic [ROW_COUNT_W:0] total;
+
+    total = (ROW_COUNT_W+1)'(new_count) + (ROW_COUNT_W+1)'(probe_count);
+    forward = write_valid && write_key == probe_key && total <= (ROW_COUNT_W+1)'(COUNT_CAP);
+  end
+
+  assign lookup = probe_valid ? (forward ? write_entry : lowest_match) : '0;
 
   always_comb begin
     match_count = '0;
@@ -108,13 +125,13 @@ module agg_lane_queue
     if (!rst_n) begin
       target <= '0;
     end else begin
-      target <= probe_valid ? lowest_match : '0;
+      target <= lookup;
     end
   end
 
   always_ff @(posedge clk) begin
-    added_count <= match_count;
-    added_sum <= match_sum;
+    added_count <= forward ? new_count : match_count;
+    added_sum <= forward ? new_sum : match_sum;
   end
 
   // An entry granted since the lookup is gone, and the row then takes its own entry.
@@ -136,6 +153,19 @@ module agg_lane_queue
   // otherwise write into the lowest free entry
   assign free = ~valid & (valid + 1'b1);
   assign write_entry = combined ? adding : {DEPTH{write_valid}} & free;
+  assign allocate = combined ? '0 : write_entry;
+
+  // Age of the entries: older[e][j] is set while entry j was taken before entry e.
+  // A row added into an entry leaves its age unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        older[e] <= allocate[e] ? ~(DEPTH'(1) << e) : older[e] & ~allocate;
+      end
+    end
+  end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic [KEY_W-1:0]       key;
@@ -200,8 +230,9 @@ module agg_lane_queue
     granted_slice <= slice_choice;
   end
 
-  // Find the lowest entry for every slice while the slice is picked, so that the
-  // pick only selects one of them.
+  // Find the oldest entry for every slice while the slice is picked, so that the
+  // pick only selects one of them. Granting the oldest row lets the rows of a
+  // crowded slice combine up to the cap before they leave.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       logic [DEPTH-1:0] holder;
@@ -209,7 +240,9 @@ module agg_lane_queue
       for (int e = 0; e < DEPTH; e++) begin
         holder[e] = entry_slice[e][slice];
       end
-      slice_owner[slice] = holder & (~holder + 1'b1);
+      for (int e = 0; e < DEPTH; e++) begin
+        slice_owner[slice][e] = holder[e] && !(|(older[e] & holder));
+      end
     end
   end
 
@@ -246,8 +279,7 @@ module agg_lane_queue
       requestable <= '0;
     end else begin
       valid <= (valid & ~leaving) | write_entry;
-      requestable <= ((valid & ~leaving) | write_entry) & ~(probe_valid ? lowest_match : '0)
-                     & ~(choice & {DEPTH{granted}});
+      requestable <= ((valid & ~leaving) | write_entry) & ~lookup & ~(choice & {DEPTH{granted}});
     end
   end
 

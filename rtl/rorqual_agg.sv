@@ -72,7 +72,8 @@ module rorqual_agg
   logic [LANES-1:0][ROW_COUNT_W-1:0] merged_count;
   logic [LANES-1:0][ROW_SUM_W-1:0]   merged_save;
   logic [LANES-1:0][ROW_SUM_W-1:0]   merged_carry;
-  logic [3:0]                        merged_rows;
+  logic [LANES-1:0]                  taken_mask;
+  logic [3:0]                        taken_rows;
 
   // crossbar
   logic [LANES-1:0]                   lane_room;
@@ -203,6 +204,23 @@ module rorqual_agg
     end
   end
 
+  // Count the rows of each beat as the port takes it, so that ROWS also holds
+  // the beats that wait in the skid buffer.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      taken_mask <= '0;
+    end else begin
+      taken_mask <= accept ? s_axis_tuser : '0;
+    end
+  end
+
+  always_comb begin
+    taken_rows = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken_rows = taken_rows + 4'(taken_mask[lane]);
+    end
+  end
+
   // a beat moves on only when every lane it fills has queue space reserved
   assign head_ready = &(~head_mask | lane_room);
   assign advance = head_valid & head_ready;
@@ -250,8 +268,7 @@ module rorqual_agg
     .out_key     (merged_key),
     .out_count   (merged_count),
     .out_save    (merged_save),
-    .out_carry   (merged_carry),
-    .out_rows    (merged_rows)
+    .out_carry   (merged_carry)
   );
 
   // crossbar
@@ -611,7 +628,7 @@ module rorqual_agg
     .clearing       (~clear_seen),
     .batch          (batch),
     .closing        (closing),
-    .rows_add       (merged_rows),
+    .rows_add       (taken_rows),
     .insert_add     (insert_total),
     .merge_add      (merge_total),
     .retry_add      (retry_total),

@@ -38,6 +38,11 @@ module rorqual_agg_tb;
   // let a bank at three rows in four cycles fall to about 6,700 (hot_slot_banks in test_hot_key)
   localparam int HOT_SLOT_BEATS = 600;
   localparam int HOT_SLOT_RATE = 7800;
+  // batches of few keys with most of them on one slice (crowded_slice_sets in test_hot_key)
+  localparam int CROWDED_SLICE_BEATS = 1000;
+  localparam int CROWDED_SLICE_RATE = 4000;
+  // core cycles that s_axis_tready stays low before ROWS is read with the input held back
+  localparam int INPUT_HELD_CYCLES = 500;
 
   localparam string CASE_BEATS = "tests/cases/model_case.beats.hex";
   localparam string CASE_TOTALS = "tests/cases/model_case.totals.hex";
@@ -1406,6 +1411,7 @@ module rorqual_agg_tb;
     end
     run_batch();
     hot_slot_banks();
+    crowded_slice_sets();
     check_counters();
   endtask
 
@@ -1446,6 +1452,65 @@ module rorqual_agg_tb;
       end
     end
     note($sformatf("hot_slot: lowest %0d rows_per_kcycle over 32 banks", lowest));
+  endtask
+
+  // Part of the hot_key run: batches of few keys with most of them on one slice, all lanes set and a beat
+  // offered in every cycle. That slice's link carries one row per cycle, so the input keeps four rows per
+  // cycle only while its lane queues combine the slice's rows of several beats into one.
+  task automatic crowded_slice_sets();
+    int key_counts [3] = '{8, 8, 16};
+    int crowded_counts [3] = '{5, 6, 8};
+    int crowded;
+    int slice;
+    int lowest_set;
+    int unsigned lowest;
+    lowest = 32'hFFFF_FFFF;
+    lowest_set = 0;
+    input_idle_percent = 0;
+    output_ready_percent = 100;
+
+    // check the seed and limit
+    expect_register(ADDR_SEED, SEED_RESET, "SEED before the crowded slice batches");
+    expect_register(ADDR_PROBE_LIMIT, LIMIT_RESET, "PROBE_LIMIT before the crowded slice batches");
+
+    foreach (key_counts[set]) begin
+      // draw keys, most on one slice
+      crowded = random_below(8);
+      work_keys.delete();
+      for (int number = 0; number < key_counts[set]; number++) begin
+        slice = number < crowded_counts[set] ? crowded : (crowded + 1 + (number - crowded_counts[set]) % 7) % 8;
+        work_keys.push_back(key_near(13'(slice * 1024), 1024, SEED_RESET));
+      end
+
+      // send the keys shuffled
+      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d, %0d beats", crowded_counts[set], key_counts[set],
+                     crowded, CROWDED_SLICE_BEATS));
+      rows_of_keys(8 * CROWDED_SLICE_BEATS / key_counts[set]);
+      shuffle_rows();
+      queue_rows(1'b0, 1'b1);
+      run_batch();
+
+      // check groups and spills
+      if (last_groups != key_counts[set] || last_spills != 0) begin
+        fail($sformatf("crowded_slice: %0d groups and %0d spilled rows for %0d keys under a limit of %0d",
+                       last_groups, last_spills, key_counts[set], LIMIT_RESET));
+      end
+
+      // record the rate
+      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d: %0d rows_per_kcycle",
+                     crowded_counts[set], key_counts[set], crowded, last_rate));
+      if (last_rate < lowest) begin
+        lowest = last_rate;
+        lowest_set = set;
+      end
+    end
+
+    // Hold every set to the rate only once all are measured, so that a failing run still reports each set.
+    note($sformatf("crowded_slice: lowest %0d rows_per_kcycle over %0d key sets", lowest, $size(key_counts)));
+    if (lowest < CROWDED_SLICE_RATE) begin
+      fail($sformatf("crowded_slice: %0d of %0d keys on one slice took %0d rows per kcycle (limit %0d)",
+                     crowded_counts[lowest_set], key_counts[lowest_set], lowest, CROWDED_SLICE_RATE));
+    end
   endtask
 
   task automatic test_probe_limit(int limit);
@@ -1598,6 +1663,68 @@ module rorqual_agg_tb;
     queue_rows(1'b1, 1'b1);
     run_batch();
     output_ready_percent = 100;
+    check_counters();
+    rows_while_held();
+  endtask
+
+  // Part of the backpressure run: spilled rows fill the output path while m_axis_tready stays low, until the
+  // input is held back with two beats in the input skid buffer. ROWS counts a beat as the port takes it, so
+  // it must then hold every row taken, those two beats too.
+  task automatic rows_while_held();
+    logic [31:0] rows;
+    logic [31:0] keys[$];
+    int old_limit;
+    int held;
+    int waited;
+    old_limit = limit_model;
+    input_idle_percent = 0;
+
+    // clear counters, set limit 1
+    clear_counters();
+    reg_write(ADDR_PROBE_LIMIT, 1);
+
+    // Hold m_axis_tready low through output_ready_percent rather than output_hold, which the stall loop
+    // of this run may still set and clear.
+    output_ready_percent = 0;
+
+    // crowd four homes, most rows spilling
+    note("backpressure: ROWS with the output stalled and the input held back");
+    for (int home = 0; home < 4; home++) begin
+      draw_cluster(12, 13'((2 * home + 1) * 1024 + 300 + 50 * home), seed_model);
+      keys = {keys, work_keys};
+    end
+    work_keys = keys;
+    rows_of_keys(50);
+    shuffle_rows();
+    queue_rows(1'b0, 1'b1);
+
+    // wait for the input to stall
+    held = 0;
+    waited = 0;
+    while (held < INPUT_HELD_CYCLES) begin
+      @(posedge clk_core);
+      held = s_axis_tready ? 0 : held + 1;
+      waited++;
+      if (waited > WAIT_TIMEOUT) begin
+        fail("s_axis_tready did not stay low with the output stalled");
+      end
+    end
+    if (batch_closing) begin
+      fail("the tlast beat was taken before the stalled output held the input back");
+    end
+
+    // compare ROWS with the rows taken
+    reg_read(ADDR_ROWS, rows);
+    note($sformatf("backpressure: input held back after %0d beats, ROWS %0d, %0d rows taken", batch_beats, rows,
+                   8 * batch_beats));
+    if (rows != 8 * batch_beats) begin
+      fail($sformatf("ROWS is %0d with the input held back, %0d rows were taken", rows, 8 * batch_beats));
+    end
+
+    // drain the output, restore the limit
+    output_ready_percent = 100;
+    run_batch();
+    reg_write(ADDR_PROBE_LIMIT, old_limit);
     check_counters();
   endtask
 
