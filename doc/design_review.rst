@@ -118,10 +118,11 @@ belong to the first full pass or to sign-off and have no result yet.
        gated flops no hold repair. A shift hop from an ungated flop into a
        gated one fails hold at FF.
      - medium
-     - Timing in the flow leaves ``scan_en`` free. Only sign-off's shift mode
-       holds it.
-     - Sign-off timing check in shift mode at the fast corner (not yet run),
-       scan flush simulation (not yet run)
+     - Timing in the flow leaves ``scan_en`` free. Sign-off's shift mode holds
+       the scan flops' ``SE`` pins at 1 instead of the port, so the gates'
+       test enables stay free and pass the clock.
+     - Sign-off timing check in shift mode at SS and FF, scan flush
+       simulation (``make scan-flush``)
    * - R10
      - The core performs a seed write and raises its acknowledge. If
        ``rst_core_n`` falls just after a ``clk_reg`` edge has sampled it,
@@ -136,13 +137,15 @@ belong to the first full pass or to sign-off and have no result yet.
        access)
    * - R11
      - A locked ``clk_core`` entry for ``func`` alone would match no mode of
-       the ECO's configuration, which times ``eco_func``.
-     - none
-     - No change. The locked ``clk_core`` entry names both ``func`` and
-       ``eco_func``. The stream budgets are locked for ``func`` and
-       ``shift``, which leaves the ECO's tighter budgets free to bind in
+       the ECO's configuration, which times ``eco_func``, and an entry that
+       names ``eco_func`` binds nothing in the base configuration.
+     - low
+     - The locked ``clk_core``, ``clk_reg`` and ``reg_*`` entries name
+       ``func`` (and ``shift``), and separate optional entries with the same
+       figures name ``eco_func``. The stream budgets are locked for ``func``
+       and ``shift``, which leaves the ECO's tighter budgets free to bind in
        ``eco_func``.
-     - None needed
+     - Sign-off sdc check of the base configuration
    * - S1
      - The forwarding buffer freed an entry at its SRAM write. A slot is
        pending with count 7, a row finds it pending and reads no SRAM, the
@@ -160,12 +163,12 @@ belong to the first full pass or to sign-off and have no result yet.
      - The claim that with ``scan_en`` held at 1 no clock passes the
        ``ICGx1`` gates, so the shift paths of the gated flops go untimed at
        sign-off.
-     - none
-     - No change. The sign-off timing check times registers behind an ICG
-       whose enable is held, and the flow leaves ``scan_en`` free so that
-       these shift paths get hold repair.
-     - Sign-off timing check in shift mode at the fast corner (not yet run),
-       scan flush simulation (not yet run)
+     - medium
+     - The claim holds, since sign-off reads the same constraints in OpenSTA.
+       The fix is R9's: the shift mode holds the scan flops' ``SE`` pins, not
+       the port, and the flow leaves ``scan_en`` free so that these shift
+       paths get hold repair.
+     - Sign-off timing check in shift mode at SS and FF
    * - S3
      - A count that wraps to zero marks its slot empty, and the group is lost.
        It takes 2\ :sup:`29` beats of one key in all eight lanes.

@@ -60,13 +60,32 @@ from the pin to its capturing register. The constraints drive each port from a
      - 2 ns each way
      - 2 ns each way
 
-The budgets count from the mean clock arrival at the block's port registers,
-not from its clock pin. The neighbour's registers on these paths must
-therefore be clocked at that arrival, which means that the chip's tree must
-balance them to the block's insertion delay. The figure comes from flat timing
-of the first full pass and will be given here once that pass has run. Without
-this balance the output stream's budget would leave almost nothing of the
-cycle.
+The budgets count from the mean clock arrival at the block's registers, not
+from its clock pin. The neighbour's registers on these paths must therefore be
+clocked at that arrival, which means that the chip's tree must balance them to
+the block's insertion delay. Without this balance the output stream's budget
+would leave almost nothing of the cycle. The arrivals below were measured
+after the clock tree of the latest layout (top-route-9, placement
+parasitics), one corner at a time, by the top's report
+(``flow/scripts/top_report.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk_core``
+     - 760 ps
+     - 554 ps
+   * - ``clk_reg``
+     - 236 ps
+     - 145 ps
+
+The neighbours' trees must therefore reach their registers on the stream and
+register paths about 760 ps and 236 ps after the chip's clock roots at SS, and
+554 ps and 145 ps at FF. A difference from these arrivals comes out of the
+budgets on one side of the path and out of the hold margin on the other.
 
 Clocks
 ------

@@ -135,8 +135,8 @@ A batch is the sequence of beats up to and including the beat with
 ``s_axis_tlast``. Its mask may be empty, so a batch can end without a row in
 its last beat, and a batch of one beat with an empty mask is an empty batch.
 Once the tlast beat is taken, ``s_axis_tready`` stays low until the last beat
-of the batch's output has been taken. The next batch starts with the next beat
-taken.
+of the batch's output has been taken, and rises two core cycles after that beat
+is taken. The next batch starts with the next beat taken.
 
 The unit can take one beat in every cycle. ``s_axis_tready`` is driven by a
 register, so it can fall while you offer a beat and you must then hold the
@@ -196,7 +196,9 @@ row's sum, where a row can stand for several lanes of that key (section
 Combining rows).
 
 Whether a row spills depends on the order in which rows reach the table, so
-you cannot predict the split between groups and spilled rows of one key. Only
+you cannot predict the split between groups and spilled rows of one key. Rows
+taken at least 80 core cycles apart, with no other row in flight, reach the
+table in the order taken. Only
 the totals are defined. A row spills only when the ``PROBE_LIMIT`` slots from
 its home slot on all hold other keys of the same batch, or when its count
 would wrap. A slice that receives fewer than ``PROBE_LIMIT`` distinct keys in
@@ -245,9 +247,9 @@ A request is held on ``reg_req`` with ``reg_we``, ``reg_addr`` and
 the following cycle, and the unit takes it once its handshake has returned to
 idle. Read data is valid in the cycle in which ``reg_ack`` is high, and
 ``reg_rdata`` keeps it until the next ``reg_ack``. It can change in between
-only when a register or core reset falls in the cycle of an acknowledge, which
-hides ``reg_ack`` but not its data. A request takes about eight
-``clk_reg`` cycles.
+only when a reset hides an acknowledge, whose data then appears without
+``reg_ack``. A request is acknowledged within eight ``clk_reg`` cycles of
+``reg_req`` rising, unless a core reset holds it off.
 
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table, or whose two low bits are not zero, reads zero and ignores writes,
@@ -276,9 +278,9 @@ and its request is acknowledged as any other.
    * - 0x08
      - ``STATUS``
      - RO
-     - 0x1
-     - Bit 0 ``CLEARING``: the table is being cleared after a core reset.
-       Bit 1 ``BATCH``: a beat of a batch has been taken and its output is
+     - 0x0
+     - Bit 0 ``CLEARING`` always reads 0, because a request waits for the
+       end of the clear after a core reset. Bit 1 ``BATCH``: a beat of a batch has been taken and its output is
        not complete. Bit 2 ``CLOSING``: the tlast beat has been taken and its
        output is not complete. Other bits read zero.
    * - 0x0C
@@ -312,8 +314,9 @@ and its request is acknowledged as any other.
      - 0
      - Group records sent on the output stream
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value. A
-counter lags the events that it counts by a few core cycles, and an event that
+RC counters are 32 bits, wrap, and are cleared by a write of any value and not
+by a read. A counter lags the events that it counts by at most seven core
+cycles, and an event that
 meets a clear in the same cycle is lost, so clear and read counters while the
 unit is idle if you need exact figures. Over a batch, ``INSERTS`` equals the
 batch's ``GROUPS`` and ``SPILLS`` equals its spilled records.
@@ -339,8 +342,8 @@ can come at any time, in the middle of traffic too.
 While the core reset is low, and after it until the table is clear,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. Both fall as soon as
 ``rst_core_n`` falls, without waiting for a clock edge. After the release the
-unit clears all 8,192 slots, which takes about 270 core cycles, and then
-raises ``s_axis_tready``. A core reset
+unit clears all 8,192 slots and raises ``s_axis_tready`` at most 280 core
+cycles after ``rst_core_n`` rises. A core reset
 
 - drops any batch in progress and its output, so a beat that was offered and
   not taken is not taken, and the next batch starts with the first beat taken
@@ -358,16 +361,21 @@ as ``rst_reg_n`` falls and stays low during the reset. A request that the
 core had already taken is completed in the core and its acknowledge is
 dropped. A request that you raise after the register reset is taken once the
 handshake has returned to idle, which takes at most six ``clk_reg`` cycles
-after the release, and is then performed and acknowledged as usual. A
-register reset does not touch the core: batches, counters, seed and limit
+after the release, and is then performed and acknowledged as usual. A request
+that you still hold when the register reset ends is taken as a new request, so
+a write that the core had already performed is performed again. A register
+reset does not touch the core: batches, counters, seed and limit
 are kept.
 
 Throughput
 ----------
 
 The unit sustains four rows per cycle on uniform keys up to 60% table load,
-measured from the first beat of a batch to its tlast beat. The output of a
-batch then takes about one cycle for every two records.
+measured from the first beat of a batch to its tlast beat, both cycles
+included. After the tlast beat the slices read their whole tables, so the
+output ends about 800 core cycles later, or later when it holds more than
+about two records for each of those cycles or more than one record every three
+cycles from one slice.
 
 Scan
 ----

@@ -154,3 +154,16 @@ if {![string match 3_* $stage]} {
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
 }
+
+# Mean clock arrival at the top's own registers, to which the port budgets are
+# referenced, one corner at a time
+if {![string match 3_* $stage]} {
+  puts "\n== mean clock arrival at the top's registers"
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  foreach clock {clk_core clk_reg} {
+    foreach corner {slow fast} {
+      puts [format "%-8s %-5s mean arrival %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+  }
+}
