@@ -64,10 +64,11 @@ The budgets count from the mean clock arrival at the block's registers, not
 from its clock pin. The neighbour's registers on these paths must therefore be
 clocked at that arrival, which means that the chip's tree must balance them to
 the block's insertion delay. Without this balance the output stream's budget
-would leave almost nothing of the cycle. The arrivals below were measured
-after the clock tree of the latest layout (top-route-9, placement
-parasitics), one corner at a time, by the top's report
-(``flow/scripts/top_report.tcl``).
+would leave almost nothing of the cycle. The arrivals below were measured on
+the latest layout at global route (top-route-9, global-route parasitics), one
+corner at a time, by the top's report (``flow/scripts/top_report.tcl``).
+After the tree alone, on placement parasitics, they read about 120 ps less for
+``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +77,15 @@ parasitics), one corner at a time, by the top's report
      - SS
      - FF
    * - ``clk_core``
-     - 760 ps
-     - 554 ps
+     - 881 ps
+     - 663 ps
    * - ``clk_reg``
-     - 236 ps
-     - 145 ps
+     - 253 ps
+     - 165 ps
 
 The neighbours' trees must therefore reach their registers on the stream and
-register paths about 760 ps and 236 ps after the chip's clock roots at SS, and
-554 ps and 145 ps at FF. A difference from these arrivals comes out of the
+register paths about 881 ps and 253 ps after the edge at the block's clock pins at SS, and
+663 ps and 165 ps at FF. A difference from these arrivals comes out of the
 budgets on one side of the path and out of the hold margin on the other.
 
 Clocks
