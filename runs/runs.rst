@@ -524,3 +524,13 @@ Runs
      - 6 router markers
      - 28,039 cells, 45.6% utilization
      - slice_route.rst
+   * - top-route-9
+     - rorqual_agg
+     - global route (RTL of dfc3cff, on the slice's tree-stage views); detailed route stopped for want of memory in its first pass
+     - -104.7 ps at SS (global route)
+     - -6.7 ns
+     - -19.2 ps (-0.3 ns) at global route
+     - 0
+     - not routed
+     - 112,267 cells in the top's rows after global route
+     - top_route.rst

@@ -29,8 +29,9 @@ step() {
 }
 
 # function checks at both levels
-step slice_function signoff run signoff/agg_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_agg_slice
-step top_function signoff run signoff/rorqual_agg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rorqual_agg
+# Three cores each, because every bench build takes 6 to 13 GB.
+step slice_function signoff run -j 3 signoff/agg_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_agg_slice
+step top_function signoff run -j 3 signoff/rorqual_agg.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rorqual_agg
 
 # slice unit testbench and the hash check
 step slice_unit make slice-unit
