@@ -1215,7 +1215,13 @@ The testbench's hot_key run holds the RTL to the same figure on batches of
 1,000 full beats, one offered in every cycle, with 5 and 6 of 8 keys and 8 of
 16 keys on one slice. Each set must reach at least 4,000 rows per 1,000
 cycles, and the RTL gives 5,563, 4,714 and 4,257 on the key sets that the run
-draws.
+draws. The RTL falls below the model where the crowded keys also share a bank:
+with the bench's seed 8, five of the six crowded keys of the 6-of-8 set have
+their homes in one bank, and the RTL gives 3,461 where the model gives 4,070
+to 4,170 on the same keys. The figures above therefore do not hold for such
+sets. A likely cause, not yet confirmed, is that the model has no entries
+retained for forwarding, which share the bank's four write-back entries in
+the RTL (section Forwarding and write-back buffer).
 
 Checks
 ~~~~~~
