@@ -87,13 +87,16 @@ if {$slice_mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $scan_outputs
 }
 
-# Budget the scan enable in the flow
-if {$slice_mode eq "flow"} {
+# Budget the scan enable
+# In shift the port stays free and reaches the clock gates' test enables, so
+# it takes the scan ports' budget. The flow waives setup from scan_en, which
+# toggles only with the clock stopped, and keeps its hold checks, so the flow
+# repairs hold on the enable as well.
+if {$slice_mode eq "shift"} {
+  set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+} elseif {$slice_mode eq "flow"} {
   set_input_delay {*}$outside -max 650 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-
-  # The flow waives setup from scan_en, which toggles only with the clock
-  # stopped and is held by case analysis in both sign-off modes. Its hold
-  # checks stay, so the flow repairs hold on the enable as well.
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -10,6 +10,12 @@ gds = "build/agg_slice/results/asap7/agg_slice/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Each SRAM is counted at 4 mW. Its Liberty view gives 2.83 mW on the
+# workload (2.831 to 2.834 mW, signoff run --only power on slice-route-9),
+# so the rest is added.
+[power]
+macro_mw.fakeram_256x128 = 1.17
+
 [[mode]]
 name = "func"
 sdc = ["constraints/agg_slice.sdc"]
