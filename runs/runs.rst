@@ -534,3 +534,13 @@ Runs
      - not routed
      - 112,267 cells in the top's rows after global route
      - top_route.rst
+   * - slice-route-9
+     - agg_slice
+     - GDS, rebuilt a fifth time (same figures); sign-off run slice-signoff-12 with each SRAM at 4 mW and shift-mode timing of the gated flops, SIGNOFF OPEN on routing, lvs and electrical
+     - +0.8 ps at SS
+     - 0
+     - +3.6 ps at FF
+     - 0
+     - 6 router markers
+     - 28,039 cells, 45.6% utilization, 22.0 mW, IR drop 0.44%
+     - slice_route.rst

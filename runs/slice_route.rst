@@ -808,3 +808,47 @@ pass. Mutants 93.3% of all and 80.0% of the control draw (slice-signoff-10:
 by the hot_key run. Coverage 99.7% of lines and 99.0% of branches;
 power 17.4 mW; IR drop 0.445%. The figures written to
 ``runs/signoff.csv`` equal the last ones recorded.
+
+slice-route-9 rebuilt a fifth time, and sign-off run slice-signoff-12
+---------------------------------------------------------------------
+
+The machine was replaced once more, and the slice was rebuilt from the
+committed flow with the same commands and thread counts (``make slice-cts
+SLICE_THREADS=8``, then ``make slice-abstract SLICE_ABSTRACT_STAGE=6_final
+SLICE_THREADS=6``), 13 minutes to the tree and 94 for the rest and the
+views. Every figure repeated slice-route-9's: 6 violations after the
+detailed route, 28,039 standard cells, 45.6% utilization (42.8% placed),
+13.9% SLVT, setup +0.8 ps at SS and hold +3.6 ps at FF in the final
+report. The slice's RTL is unchanged; its constraints changed only in the
+shift mode, which the flow does not read (its mode is ``flow``), so the
+build was recorded against them (``make slice-record``).
+
+Sign-off configuration: ``power.macro_mw`` now adds 1.17 mW to each SRAM,
+since its Liberty view gives 2.831 to 2.834 mW on the workload
+(``signoff run --only power`` on this database, 17.34 mW in all), so each
+counts at 4 mW. The shift mode holds the scan flops' ``SE`` pins instead of
+``scan_en``. In the first run with that change (``signoff run -j 3``),
+``constrained`` failed in shift:
+
+::
+
+    fail input_delay/shift: 1 inputs have no set_input_delay: scan_en
+    fail endpoints/shift: 484 endpoints are unconstrained: g_bank[0].u_bank.g_entry[0].u_gate.u_icg/SE, ...
+
+The port, now free in shift, reaches the 484 clock gates' test enables, so
+it was given the scan ports' 2 ns budget in that mode. That run and two
+after it also lost power, ir, coverage and gatesim, or the whole run, to
+the kernel's out-of-memory stops, with testbench builds of 6 to 13 GB
+beside them; their figures are not used.
+
+slice-signoff-12 (``signoff run signoff/agg_slice.toml -j 3 --record``,
+54 minutes with nothing else heavy on the machine, RTL and bench of commit
+dfc3cff): SIGNOFF OPEN, 24 checks passing, open on routing, lvs and electrical. Constrained and slack pass in func and
+shift, so the flops behind the clock gates are now timed in shift at
+every corner (36 of 36 slack items). Power 22.0 mW with each SRAM at
+4 mW (17.4 mW before at the SRAMs' Liberty power), static drop 0.44% on
+VDD and 0.43% on VSS against 0.5% (0.445% before). Routing, lvs and
+electrical are open with the figures of slice-signoff-11 (6 markers with
+2 shorts at the east column's mouth; 237, 62 and 54 slew pins at SS, TT
+and FF). Coverage and bench pass; bench rate 4,920 rows per 1,000 cycles
+(RTL of dfc3cff; 4,939 before). Mutants 93.3% of all and 80.0% of the control draw, with the survivors of slice-signoff-11 (``agg_bank.sv:138``, ``agg_round_robin.sv:18`` and ``:28``, ``agg_slice.sv:303``, ``agg_bank.sv:214``). The figures written to ``runs/signoff.csv`` differ from the last ones in the bench rate and the power.
