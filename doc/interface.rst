@@ -249,7 +249,9 @@ idle. Read data is valid in the cycle in which ``reg_ack`` is high, and
 ``reg_rdata`` keeps it until the next ``reg_ack``. It can change in between
 only when a reset hides an acknowledge, whose data then appears without
 ``reg_ack``. A request is acknowledged within eight ``clk_reg`` cycles of
-``reg_req`` rising, unless a core reset holds it off.
+``reg_req`` rising, unless a core reset holds it off. A request that is held
+when a register reset ends, or raised within six ``clk_reg`` cycles after it,
+is acknowledged within fourteen ``clk_reg`` cycles of the release.
 
 Addresses are byte addresses of 32-bit registers. An address that is not in
 the table, or whose two low bits are not zero, reads zero and ignores writes,

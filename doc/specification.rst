@@ -283,8 +283,8 @@ The buffer counts as full when its free entries, with retained entries counted
 as taken, are no more than the bank's rows in flight (arbitrated and not yet
 written back). A bank reads or writes at most once per cycle, so its retained
 entries and its rows in flight together number at most three, the cycles from
-arbitration to merge. The buffer holds four entries in all, which its pending
-and retained entries and the reservations of rows in flight share.
+arbitration to merge. The buffer therefore holds three entries beyond the four
+planned for pending writes, seven in all.
 
 Retry queue
 ~~~~~~~~~~~
@@ -748,8 +748,8 @@ The input buffer of a slice is a FIFO. Its head is admitted when its bank takes
 it and a retry credit is free, so a slice admits at most one new row per
 cycle. Each bank arbitrates in stage 2 and resolves the row in stage 5. A full
 write-back buffer takes the bank's port first, a retry comes next and a new
-row last. A row whose slot is pending in the write-back buffer (4 entries)
-reads no SRAM, and the oldest pending entry that no row in the bank is using is
+row last. A row whose slot is pending in the write-back buffer (4 entries for
+pending writes, none retained) reads no SRAM, and the oldest pending entry that no row in the bank is using is
 written whenever the port is otherwise free. A row keeps its retry credit from
 admission until it is written back or spilled, so each probe holds a credit
 for at least 4 cycles. A row that finds another key is retried one cycle later
@@ -1204,7 +1204,8 @@ that have at least that many. It was made with a lane queue of 8 and 10.
      - 4.04 / 3.93
 
 With a queue of 8 and a cap of 8, the rate stays at 4 rows per cycle up to 6 of
-8 keys, 8 of 16 keys and 10 of 32 keys on one slice. It falls below 4 on two of
+8 keys, 8 of 16 keys (with at most 3 on any other slice) and 10 of 32 keys on
+one slice. It falls below 4 on two of
 the eight sets with 11 of 32 keys (3.90 and 3.94), so the uneven 32-key
 workload passes with little to spare, and on every set with 12 or more. About
 1% of random sets of 32 keys have 11 or more on one slice. A queue of 10 holds
@@ -1212,16 +1213,13 @@ up to 12 of 32 keys (4.18) and falls to 3.93 only at 13 keys, which 0.05% of
 random sets reach.
 
 The testbench's hot_key run holds the RTL to the same figure on batches of
-1,000 full beats, one offered in every cycle, with 5 and 6 of 8 keys and 8 of
-16 keys on one slice. Each set must reach at least 4,000 rows per 1,000
-cycles, and the RTL gives 5,563, 4,714 and 4,257 on the key sets that the run
-draws. The RTL falls below the model where the crowded keys also share a bank:
-with the bench's seed 8, five of the six crowded keys of the 6-of-8 set have
-their homes in one bank, and the RTL gives 3,461 where the model gives 4,070
-to 4,170 on the same keys. The figures above therefore do not hold for such
-sets. A likely cause, not yet confirmed, is that the model has no entries
-retained for forwarding, which share the bank's four write-back entries in
-the RTL (section Forwarding and write-back buffer).
+1,000 full beats, one offered in every cycle: 5 and 6 of 8 keys and 8 of 16
+keys on one slice with homes anywhere in it, and four sets whose crowded keys
+share a bank (6 of 8 keys on one slice with five of them homed in one bank, 5
+of 8 and 6 of 8 all homed in one bank, and 8 of 16 with five in one bank).
+Each set must reach at least 4,000 rows per 1,000 cycles. With bench seed 1
+the RTL gives 5,416, 4,659 and 4,456 on the first three sets and 4,415,
+5,369, 4,474 and 4,369 on the four that share a bank.
 
 Checks
 ~~~~~~

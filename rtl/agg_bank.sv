@@ -42,10 +42,12 @@ module agg_bank
   // Each launched row that reads the SRAM may insert a new entry three
   // cycles later, so it reserves one at launch. A clean entry stays three
   // cycles after its write is chosen to cover rows that read the slot before
-  // the write reached the SRAM. Four entries keep a bank at its SRAM limit of
-  // one new slot every two cycles.
-  localparam int WRITEBACK_DEPTH = 4;
+  // the write reached the SRAM. The SRAM reads or writes once a cycle, so
+  // retained entries and reservations together number at most three, and the
+  // buffer holds four entries for pending writes beside them.
+  localparam int PENDING_ENTRIES = 4;
   localparam logic [1:0] RETAIN_CYCLES = 2'd3;
+  localparam int WRITEBACK_DEPTH = PENDING_ENTRIES + int'(RETAIN_CYCLES);
 
   // write-back buffer
   logic [WRITEBACK_DEPTH-1:0] entry_valid;

@@ -925,6 +925,24 @@ module rorqual_agg_tb;
     end
   endfunction
 
+  // Find a fresh key at the reset seed whose home slot lies in one bank of one slice (slot mod 4) and
+  // differs from the homes already used
+  function automatic logic [31:0] key_in_bank(int slice, int bank, ref bit home_used [bit [12:0]]);
+    logic [31:0] key;
+    logic [12:0] found;
+    key = random32();
+    forever begin
+      key = key + 32'h9E37_79B1;
+      found = slot_index(key, SEED_RESET);
+      if (int'(found[12:10]) == slice && int'(found[1:0]) == bank && !home_used.exists(found)
+          && !key_taken.exists(key)) begin
+        key_taken[key] = 1'b1;
+        home_used[found] = 1'b1;
+        return key;
+      end
+    end
+  endfunction
+
   function automatic void draw_cluster(int count, logic [12:0] index, logic [31:0] seed);
     work_keys.delete();
     for (int number = 0; number < count; number++) begin
@@ -1456,14 +1474,20 @@ module rorqual_agg_tb;
 
   // Part of the hot_key run: batches of few keys with most of them on one slice, all lanes set and a beat
   // offered in every cycle. That slice's link carries one row per cycle, so the input keeps four rows per
-  // cycle only while its lane queues combine the slice's rows of several beats into one.
+  // cycle only while its lane queues combine the slice's rows of several beats into one. In the last four
+  // sets, several of the crowded keys have their home slots in one bank, whose write-back buffer must then
+  // keep four pending entries beside its retained entries and rows in flight (specification, Forwarding and
+  // write-back buffer).
   task automatic crowded_slice_sets();
-    int key_counts [3] = '{8, 8, 16};
-    int crowded_counts [3] = '{5, 6, 8};
+    int key_counts [7] = '{8, 8, 16, 8, 8, 8, 16};
+    int crowded_counts [7] = '{5, 6, 8, 6, 5, 6, 8};
+    int banked_counts [7] = '{0, 0, 0, 5, 5, 6, 5};
     int crowded;
+    int bank;
     int slice;
     int lowest_set;
     int unsigned lowest;
+    bit home_used [bit [12:0]];
     lowest = 32'hFFFF_FFFF;
     lowest_set = 0;
     input_idle_percent = 0;
@@ -1474,17 +1498,26 @@ module rorqual_agg_tb;
     expect_register(ADDR_PROBE_LIMIT, LIMIT_RESET, "PROBE_LIMIT before the crowded slice batches");
 
     foreach (key_counts[set]) begin
-      // draw keys, most on one slice
+      // draw keys, most on one slice and some of those in one bank
       crowded = random_below(8);
+      bank = random_below(4);
+      home_used.delete();
       work_keys.delete();
       for (int number = 0; number < key_counts[set]; number++) begin
-        slice = number < crowded_counts[set] ? crowded : (crowded + 1 + (number - crowded_counts[set]) % 7) % 8;
-        work_keys.push_back(key_near(13'(slice * 1024), 1024, SEED_RESET));
+        if (number < banked_counts[set]) begin
+          work_keys.push_back(key_in_bank(crowded, bank, home_used));
+        end else if (number < crowded_counts[set] && banked_counts[set] != 0) begin
+          work_keys.push_back(key_in_bank(crowded, (bank + 1 + random_below(3)) % 4, home_used));
+        end else begin
+          slice = number < crowded_counts[set] ? crowded : (crowded + 1 + (number - crowded_counts[set]) % 7) % 8;
+          work_keys.push_back(key_near(13'(slice * 1024), 1024, SEED_RESET));
+        end
       end
 
       // send the keys shuffled
-      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d, %0d beats", crowded_counts[set], key_counts[set],
-                     crowded, CROWDED_SLICE_BEATS));
+      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d, %s, %0d beats", crowded_counts[set],
+                     key_counts[set], crowded, banked_counts[set] == 0 ? "banks at random" :
+                     $sformatf("%0d of them in bank %0d", banked_counts[set], bank), CROWDED_SLICE_BEATS));
       rows_of_keys(8 * CROWDED_SLICE_BEATS / key_counts[set]);
       shuffle_rows();
       queue_rows(1'b0, 1'b1);
@@ -1497,8 +1530,8 @@ module rorqual_agg_tb;
       end
 
       // record the rate
-      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d: %0d rows_per_kcycle",
-                     crowded_counts[set], key_counts[set], crowded, last_rate));
+      note($sformatf("crowded_slice: %0d of %0d keys on slice %0d, %0d of them in one bank: %0d rows_per_kcycle",
+                     crowded_counts[set], key_counts[set], crowded, banked_counts[set], last_rate));
       if (last_rate < lowest) begin
         lowest = last_rate;
         lowest_set = set;
@@ -1508,8 +1541,9 @@ module rorqual_agg_tb;
     // Hold every set to the rate only once all are measured, so that a failing run still reports each set.
     note($sformatf("crowded_slice: lowest %0d rows_per_kcycle over %0d key sets", lowest, $size(key_counts)));
     if (lowest < CROWDED_SLICE_RATE) begin
-      fail($sformatf("crowded_slice: %0d of %0d keys on one slice took %0d rows per kcycle (limit %0d)",
-                     crowded_counts[lowest_set], key_counts[lowest_set], lowest, CROWDED_SLICE_RATE));
+      fail($sformatf("crowded_slice: %0d of %0d keys on one slice, %0d in one bank, took %0d rows per kcycle (limit %0d)",
+                     crowded_counts[lowest_set], key_counts[lowest_set], banked_counts[lowest_set], lowest,
+                     CROWDED_SLICE_RATE));
     end
   endtask
 

@@ -99,8 +99,12 @@ Commit dfc3cff changes the top's lane queues and ROWS counter, each for
 a testbench run that failed on the RTL before it: hot_key's batches with
 a crowded slice ran at 3,097, 2,424 and 3,191 rows per 1,000 cycles
 against 4,000, and backpressure read ROWS 192 with 208 rows taken. The
-slice's synthesis is byte for byte that of slice-route-9, whose layout
-therefore stands. From here an RTL change needs a reason from a report, a
+next commit sizes each bank's write-back buffer at seven entries, four for
+pending writes beside the three that retained entries and rows in flight can
+take (specification, Forwarding and write-back buffer), for hot_key's sets
+whose crowded keys share a bank: on the RTL before it, 6 of 8 keys with six
+in one bank ran at 2,883 rows per 1,000 cycles against 4,000. The top's
+synthesis is byte for byte the same with either buffer. From here an RTL change needs a reason from a report, a
 review or a failing test.
 
 Work that is closed:
@@ -160,11 +164,6 @@ Work that is open:
   `agg_round_robin.sv:18` (the order in which the arbiters serve waiting
   rows and write-backs, which the specification does not fix and the
   ports do not show), and in the control draw `agg_round_robin.sv:28`, `agg_slice.sv:303` (the record clock gate's enable stuck at 1) and `agg_bank.sv:214` (an SRAM enabled on idle cycles whose read nothing uses); at the top `agg_bank.sv:138` and `agg_bank.sv:214`.
-- The crowded-slice rate where the crowded keys also share a bank: the
-  hot_key run with the bench's seed 8 gives 3,461 rows per 1,000 cycles
-  with 6 of 8 keys on one slice, five of them homed in one bank, where the
-  performance model gives about 4,100 (specification, Row combining); the
-  sign-off seed's key sets pass.
 - The hand-off views and the ECO revision.
 
 The design is not signed off.
