@@ -9,24 +9,38 @@ TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/agg_slice
 TOP_IMAGE ?= $(TOP_ROOT)/runs/rorqual_agg_place.png
 TOP_THREADS ?= 4
 
-# The platform sets DONT_USE_CELLS over the design's own list, so it is given
-# here. DFFHQx4 has no scan twin, which keeps Yosys on DFFHQN flops.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+include $(TOP_ROOT)/flow/rorqual_agg/dont_use.mk
+
+# The top can be floorplanned, placed, given its tree and routed on the
+# slice's views of its tree stage (TOP_EARLY_VIEWS, written while the slice
+# is routed), and then takes the routed slice's views (TOP_SLICE_VIEWS) for
+# its ECO and final stage. The two LEFs must be the same file, which the
+# ECO and final stages check; the timing views may differ.
+TOP_EARLY_VIEWS ?= $(TOP_SLICE_VIEWS)
 
 # ORFS runs from the project root, where the constraints find each other.
-TOP_FLOW = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_flow_with = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/rorqual_agg/config.mk \
-  WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(TOP_SLICE_VIEWS) NUM_CORES=$(TOP_THREADS) \
+  WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(1) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_FLOW_EARLY = $(call top_flow_with,$(TOP_EARLY_VIEWS))
+TOP_FLOW = $(call top_flow_with,$(TOP_SLICE_VIEWS))
+
+define top_same_lef
+@cmp -s $(TOP_EARLY_VIEWS)/agg_slice.lef $(TOP_SLICE_VIEWS)/agg_slice.lef || \
+  { echo "top: $(TOP_EARLY_VIEWS)/agg_slice.lef and $(TOP_SLICE_VIEWS)/agg_slice.lef differ, lay out the top on the final views"; exit 1; }
+endef
 
 # own inputs of each stage, which the stock flow does not track
-TOP_SYNTH_INPUTS = flow/rorqual_agg.mk flow/rorqual_agg/config.mk \
+TOP_SYNTH_INPUTS = flow/rorqual_agg/dont_use.mk flow/rorqual_agg/config.mk \
   flow/scripts/top_synth_blackbox.tcl
 TOP_SDC_INPUTS = $(wildcard $(TOP_ROOT)/constraints/rorqual_agg*.sdc)
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/scripts/,top_outline.tcl top_floorplan.tcl \
   top_pins.tcl top_post_floorplan.tcl scan_replace.tcl top_tapcell.tcl top_pdn.tcl \
   top_pdn_check.tcl top_set_rc.tcl) \
-  $(wildcard $(addprefix $(TOP_SLICE_VIEWS)/,agg_slice.lef agg_slice_slow.lib agg_slice_fast.lib))
+  $(wildcard $(addprefix $(TOP_EARLY_VIEWS)/,agg_slice.lef agg_slice_slow.lib agg_slice_fast.lib))
+TOP_FINAL_VIEWS = $(wildcard $(addprefix $(TOP_SLICE_VIEWS)/,agg_slice.lef agg_slice_slow.lib agg_slice_fast.lib \
+  results/asap7/agg_slice/base/6_final.gds))
 TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/top_gpl_check.tcl \
   flow/scripts/top_place_scan_tree.tcl
 TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl \
@@ -34,7 +48,8 @@ TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow
 TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_pre.tcl flow/scripts/top_grt_post.tcl \
   flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl
 TOP_ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl \
-  flow/scripts/top_eco.tcl
+  flow/scripts/top_eco.tcl $(TOP_FINAL_VIEWS)
+TOP_FINISH_INPUTS = $(TOP_FINAL_VIEWS)
 
 # Restart each stage whose inputs' content changed
 # The checksums of each stage's inputs are kept in the results folder, and
@@ -49,7 +64,8 @@ TOP_STAGES = \
   'place 3_1_place_gp_skip_io.odb {$(TOP_PLACE_INPUTS)}' \
   'cts 4_1_cts.odb {$(TOP_CTS_INPUTS)}' \
   'grt 5_1_grt.odb {$(TOP_GRT_INPUTS)}' \
-  'eco 5_4_eco.odb {$(TOP_ECO_INPUTS)}'
+  'eco 5_4_eco.odb {$(TOP_ECO_INPUTS)}' \
+  'finish 6_1_fill.odb {$(TOP_FINISH_INPUTS)}'
 
 define top_restart_all
 @cd $(TOP_ROOT) && tclsh flow/scripts/stage_restart.tcl check top rorqual_agg $(TOP_WORK) $(TOP_RESULTS) $(TOP_STAGES)
@@ -80,28 +96,28 @@ top-synth:
 
 top-slice-views:
 	@for view in agg_slice.lef agg_slice_slow.lib agg_slice_fast.lib; do \
-	  test -f $(TOP_SLICE_VIEWS)/$$view || \
-	    { echo "top: $(TOP_SLICE_VIEWS)/$$view is missing, build the slice's abstract first"; exit 1; }; \
+	  test -f $(TOP_EARLY_VIEWS)/$$view || \
+	    { echo "top: $(TOP_EARLY_VIEWS)/$$view is missing, build the slice's abstract first"; exit 1; }; \
 	done
 
 top-floorplan: top-synth top-slice-views
 	@echo "top-floorplan: slices, pins, scan flops, taps and power grid"
 	$(top_restart_all)
-	$(TOP_FLOW) floorplan
+	$(TOP_FLOW_EARLY) floorplan
 	$(top_check_names)
 
 # global placement, the stage that CI reaches
 top-gpl: top-floorplan
 	@echo "top-gpl: scan stitching and timing-driven global placement"
 	$(top_restart_all)
-	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW_EARLY) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(top_check_names)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/placed.odb
 
 top-place: top-gpl
 	@echo "top-place: repair and detailed placement"
 	$(top_restart_all)
-	$(TOP_FLOW) place
+	$(TOP_FLOW_EARLY) place
 	$(top_check_names)
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/rorqual_agg.mk top-report top-image top-times
@@ -110,7 +126,7 @@ top-place: top-gpl
 top-cts: top-place
 	@echo "top-cts: clock trunk, local trees and repair"
 	$(top_restart_all)
-	$(TOP_FLOW) cts
+	$(TOP_FLOW_EARLY) cts
 	$(top_check_names)
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/rorqual_agg.mk top-report TOP_STAGE=4_cts
 
@@ -118,13 +134,13 @@ top-cts: top-place
 top-grt: top-cts
 	@echo "top-grt: global routing and repair"
 	$(top_restart_all)
-	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_EARLY) $(TOP_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/rorqual_agg.mk top-report TOP_STAGE=5_1_grt
 
 top-route: top-grt
 	@echo "top-route: detailed routing and fill"
 	$(top_restart_all)
-	$(TOP_FLOW) route
+	$(TOP_FLOW_EARLY) route
 
 # Timing ECO on the routed database
 # The extraction runs in a session of its own, and the ECO repairs slew,
@@ -141,6 +157,7 @@ top-route: top-grt
 TOP_ECO ?= 0
 top-eco: top-route
 	@echo "top-eco: timing ECO on the extracted routes"
+	$(top_same_lef)
 	$(top_restart_all)
 	@if [ "$(TOP_ECO)" = 0 ]; then \
 	  echo "top: the ECO is skipped (TOP_ECO=0), the final stage reads the route as it is"; \
@@ -156,6 +173,7 @@ top-eco: top-route
 # final database, parasitics, netlist and the GDS with the slices merged in
 top-final: top-eco
 	@echo "top-final: final report, netlist and GDS"
+	$(top_same_lef)
 	$(top_restart_all)
 	$(TOP_FLOW) finish
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/rorqual_agg.mk top-report TOP_STAGE=6_final
@@ -169,7 +187,7 @@ top-names:
 
 top-report:
 	@echo "top-report: timing and utilization of the placed top"
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_report.tcl \
+	$(if $(filter 6_final,$(TOP_STAGE)),$(TOP_FLOW),$(TOP_FLOW_EARLY)) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_report.tcl \
 	  RUN_LOG_NAME_STEM=top_report_$(or $(TOP_STAGE),3_place) TOP_STAGE=$(or $(TOP_STAGE),3_place)
 
 top-image:
