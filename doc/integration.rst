@@ -65,10 +65,9 @@ from its clock pin. The neighbour's registers on these paths must therefore be
 clocked at that arrival, which means that the chip's tree must balance them to
 the block's insertion delay. Without this balance the output stream's budget
 would leave almost nothing of the cycle. The arrivals below were measured on
-the latest layout at global route (top-route-9, global-route parasitics), one
-corner at a time, by the top's report (``flow/scripts/top_report.tcl``).
-After the tree alone, on placement parasitics, they read about 120 ps less for
-``clk_core``.
+the routed layout that is handed off (top-route-9 with slice-route-10, its
+final database with extracted parasitics), one corner at a time, by the
+top's report (``flow/scripts/top_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -77,15 +76,15 @@ After the tree alone, on placement parasitics, they read about 120 ps less for
      - SS
      - FF
    * - ``clk_core``
-     - 881 ps
-     - 663 ps
+     - 862 ps
+     - 646 ps
    * - ``clk_reg``
-     - 253 ps
-     - 165 ps
+     - 217 ps
+     - 142 ps
 
 The neighbours' trees must therefore reach their registers on the stream and
-register paths about 881 ps and 253 ps after the edge at the block's clock pins at SS, and
-663 ps and 165 ps at FF. A difference from these arrivals comes out of the
+register paths about 862 ps and 217 ps after the edge at the block's clock pins at SS, and
+646 ps and 142 ps at FF. A difference from these arrivals comes out of the
 budgets on one side of the path and out of the hold margin on the other.
 
 Clocks

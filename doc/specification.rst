@@ -1217,8 +1217,8 @@ The testbench's hot_key run holds the RTL to the same figure on batches of
 keys on one slice with homes anywhere in it, and four sets whose crowded keys
 share a bank (6 of 8 keys on one slice with five of them homed in one bank, 5
 of 8 and 6 of 8 all homed in one bank, and 8 of 16 with five in one bank).
-Each set must reach at least 4,000 rows per 1,000 cycles. With bench seed 1
-the RTL gives 5,416, 4,659 and 4,456 on the first three sets and 4,415,
+Each set must reach at least 4,000 rows per 1,000 cycles. In sign-off run
+slice-signoff-13 (bench seed 1) the RTL gives 5,416, 4,659 and 4,456 on the first three sets and 4,415,
 5,369, 4,474 and 4,369 on the four that share a bank.
 
 Checks

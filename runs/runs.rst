@@ -544,3 +544,23 @@ Runs
      - 6 router markers
      - 28,039 cells, 45.6% utilization, 22.0 mW, IR drop 0.44%
      - slice_route.rst
+   * - slice-route-10
+     - agg_slice
+     - GDS (RTL of 171d6aa, seven write-back entries a bank); whole sign-off run slice-signoff-13, SIGNOFF FAIL on slack (hold), open on routing, lvs and electrical
+     - +4.6 ps at SS
+     - 0
+     - -5.0 ps at FF (one endpoint)
+     - 0
+     - 49 router markers
+     - 33,766 cells, 53.8% placed and 57.0% routed, 22.9 mW, IR drop 0.35%
+     - slice_route.rst
+   * - top-route-9
+     - rorqual_agg
+     - GDS on slice-route-10's views (detailed route on the tree-stage views); --only runs top-layout-4 and top-power-4
+     - -198.5 ps at SS
+     - -12.0 ns
+     - -43.2 ps at FF (-7.6 ns)
+     - 0
+     - 618 router markers, 49 shorts in lvs
+     - 112,267 cells in the top's rows after global route
+     - top_route.rst

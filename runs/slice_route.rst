@@ -852,3 +852,57 @@ electrical are open with the figures of slice-signoff-11 (6 markers with
 2 shorts at the east column's mouth; 237, 62 and 54 slew pins at SS, TT
 and FF). Coverage and bench pass; bench rate 4,920 rows per 1,000 cycles
 (RTL of dfc3cff; 4,939 before). Mutants 93.3% of all and 80.0% of the control draw, with the survivors of slice-signoff-11 (``agg_bank.sv:138``, ``agg_round_robin.sv:18`` and ``:28``, ``agg_slice.sv:303``, ``agg_bank.sv:214``). The figures written to ``runs/signoff.csv`` differ from the last ones in the bench rate and the power.
+
+slice-route-10: the write-back buffer at seven entries a bank
+-------------------------------------------------------------
+
+RTL and flow of commit 171d6aa (``make slice-grt
+SLICE_THREADS=8``, then ``make slice-abstract SLICE_ABSTRACT_STAGE=6_final``).
+Each bank's write-back buffer holds seven entries in place of four, which
+adds 1,676 flops to the slice. The first detailed route (four threads,
+beside the top's detailed route) was stopped by the kernel's out-of-memory
+killer at 10.8 GB, as its priority had been set to make it the one to go;
+the stages from detailed route on ran again on 14 threads with nothing else
+on the machine (detailed route 114 minutes, peak 17.7 GB).
+
+- After placement: 53.8% of the core less the SRAMs (``make
+  check-floorplan``: 11 of 11 checks pass, and the utilization target of
+  53% within 2 points is met; slice-route-9 had 42.8%). After the tree:
+  33,753 standard cells (7,776 flops, 627 clock gates, 3,209 buffers),
+  57.0%, 12.1% SLVT; setup +8.2 ps and hold +14.9 ps on placement
+  estimates.
+- Global route: no overflow (0 in all layers after 23 extra iterations),
+  setup -8.7 ps at SS and hold -5.5 ps at FF on its parasitics.
+- Detailed route: 6,701 violations after the first pass and 49 after the
+  twentieth (slice-route-9: 6), all but two at the east column's mouth
+  (x 80 to 90 um, y 80 to 90 um), where slice-route-9's six lay: 13
+  shorts, 21 end-of-line keep-outs, 7 spacing, 6 end-of-line spacing, one
+  cut short and one cut spacing.
+- ECO (``slice_eco_vt.tcl``): setup -28.9 ps at SS (-827.0 ps in all) on
+  the extracted routes, +4.6 ps after 191 swaps to SLVT; hold -5.0 ps at
+  FF on one endpoint, which the ECO does not repair.
+- Final report: 33,766 standard cells, 12.9% SLVT, 57.0% utilization,
+  setup +4.6 ps at SS and hold -5.0 ps at FF. The tree reaches the
+  registers at 191.5 ps mean and 44.6 ps spread at SS (128.4 ps and 42.0
+  ps at FF); slice-route-9 had 182.0 ps, and the top's tree is lengthened
+  to 182 ps (``TOP_SLICE_LATENCY``).
+- The abstract's LEF differs from that of the tree stage: its obstruction
+  on the implant layers and M1 to M4 starts at y 0.181 um in place of
+  2.137 um and ends at x 128.291 um in place of 127.71 um, since routed
+  wires reach nearer the outline.
+
+Sign-off (slice-signoff-13): ``signoff run signoff/agg_slice.toml -j 4
+--record``, 58 minutes, RTL and bench of commit 171d6aa. SIGNOFF FAIL: 23
+checks pass; slack fails on the hold miss above (-5.0 ps at FF, one
+endpoint, func and shift), whose pending row was written while the run was
+going and after it had read the list; routing (49 markers), lvs (10 shorts)
+and electrical (slew over 320 ps on 347 pins at SS, 119 at TT, 88 at FF)
+are open. Bench 4,934 rows per 1,000 cycles; coverage 99.7% of lines and
+99.0% of branches; mutants 93.3% of all and 75.0% of the control draw, with
+a new control survivor at ``agg_bank.sv:161`` (the dirty-entry hit stuck at
+0: a row whose slot is pending reads the SRAM all the same, which the merge
+makes harmless, and with seven entries costs no bench run its rate); the
+others are those of slice-signoff-12 at their new lines (``agg_bank.sv:140``
+and ``:216``, ``agg_round_robin.sv:18`` and ``:28``, ``agg_slice.sv:303``).
+Power 22.9 mW with each SRAM at 4 mW, static drop 0.35%; drc, gatesim,
+equiv, rtl and crossings pass.
