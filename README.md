@@ -12,82 +12,74 @@ placement scripts.
 ![Routed slice](runs/agg_slice_route.png)
 
 The routed slice (drawn by `make slice-route-image` from slice-route-9's
-final database, rebuilt on the present machine): four SRAMs on the south
-edge in two facing pairs, the bank pipelines in the columns between them
-and the shared logic across the north. The top's cell density is in
-`runs/rorqual_agg_place.png` (after placement, top-route-9) and
-`runs/rorqual_agg_route.png` (the routed top-route-8, fill cells
-included), both drawn by `flow/scripts/top_image.tcl` (the second from
-`6_final.odb`, with `TOP_IMAGE_ODB` and `TOP_IMAGE` set).
+final database): four SRAMs on the south edge in two facing pairs, the bank
+pipelines in the columns between them and the shared logic across the
+north. The top's cell density is in `runs/rorqual_agg_place.png` (after
+placement, top-route-9) and `runs/rorqual_agg_route.png` (top-route-9
+after detailed route, fill cells included), both drawn by
+`flow/scripts/top_image.tcl` (the second from `5_route.odb`, with
+`TOP_IMAGE_ODB` and `TOP_IMAGE` set).
 
 ## Targets and results
 
 Figures come from the runs that each row names, all recorded in
-`runs/runs.rst`. The RTL is that of commit dfc3cff, in which the lane
-queues grant the oldest row of the slice they pick and look up the row
-ahead, and ROWS counts each beat as the port takes it (see the RTL freeze
-below); the slice's RTL is unchanged since f78ca57. The slice is
-slice-route-9 (flow of commit f143c12), rebuilt from the committed flow
-with every figure repeated, and its sign-off run is slice-signoff-12
-(`signoff run -j 3 --record` on the RTL and bench of commit dfc3cff, SIGNOFF OPEN on routing, lvs and electrical, with each SRAM counted at 4 mW). The top's latest layout is top-route-9, on the RTL of
-dfc3cff, the flow of commit 974afbd and the slice's tree-stage views:
-it reached global route (setup -104.7 ps at SS, hold -19.2 ps, no overflow), and its detailed route was stopped for want of memory in its first pass (`runs/top_route.rst`). The top's sign-off figures below come from the last whole
-run, top-signoff-3 on top-route-6 (RTL of f78ca57, `signoff run -j 6
---record`, SIGNOFF FAIL), and from top-route-7's run of the timing,
-electrical, clock, power and ir checks; top-route-8 (RTL of f78ca57) was
-routed without a router marker, and its database and sign-off run were
-lost with the machine. The ECO stage (commit 851c88b, mended in eb512fa)
-is off by default and has not run since. The design is not signed off.
-Figures in this file come from runs on the files of commit a0194e6 and the runs
-they name.
+`runs/runs.rst`, and from the files of commit 15da6bd. The RTL is that
+of commit 171d6aa, whose banks hold seven write-back entries each (see the
+RTL freeze below). The slice is slice-route-10 on that RTL, and its whole
+sign-off run is slice-signoff-13 (`signoff run -j 4 --record`, SIGNOFF FAIL on slack, a hold miss of 5.0 ps at FF that was listed in `signoff/pending` only after the run had read it, and open on routing, lvs and electrical).
+The top is top-route-9: placed, given its tree and routed globally on the
+slice's tree-stage views of the RTL before, whose top netlist is byte for
+byte the present one, then routed in detail (618 router markers left) and
+finished on slice-route-10's views and GDS. Its sign-off checks ran as
+`signoff run --only` runs (top-layout-4 for layout and timing,
+top-power-4 for power, ir and levels), not as one whole run, because the
+session's time ran out; the whole run is open. The top's layout was made
+with the slice's tree-stage LEF, whose obstructions differ from the routed
+slice's, and sign-off's macros check fails on it. The ECO stage is off by
+default and has not run since it was mended. The design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | core 1.0 GHz | slice: +0.8 ps setup at SS in its sign-off run (slice-route-9). Top: top-route-9 -39.7 ps on the placement estimate, met after its tree, -104.7 ps at global route (-6.7 ns); top-route-8 -139.8 ps routed in the flow's final report and -141.5 ps in flat timing; top-route-6 -268.9 ps in top-signoff-3 | runs/slice_route.rst, runs/top_route.rst |
-| Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,920 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (bench run workload, RTL of dfc3cff, slice-signoff-12); with 5 of 8, 6 of 8 and 8 of 16 keys on one slice, 5,563, 4,714 and 4,257 (bench run hot_key) | signoff bench |
-| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 24,170 standard cells at synthesis with `RETRY_DEPTH` 16, 28,039 routed (slice-route-9). Top 67,378 at synthesis (61,978 logic cells without buffers and ties, RTL of dfc3cff), 112,267 in the top's rows after global route (top-route-9, with 12,547 hold buffers from the tree stage and 8,019 from global route) | runs/top_route.rst |
-| SLVT share | at most 35% of cells | slice 13.9% routed (slice-route-9), top 13.4% at synthesis (top-route-9) | |
-| Slice utilization | 53% | 42.8% placed and 45.6% routed in a 129.87 um outline (slice-route-9); 53% would take about 124 um (specification, Slice outline); `make check-floorplan` reports the miss as open | runs/slice_route.rst |
+| Clock, SS corner | core 1.0 GHz | slice: +4.6 ps setup at SS in slice-signoff-13 (slice-route-10). Top: -198.5 ps at SS (389 endpoints, -12.0 ns) in top-layout-4 on top-route-9, worst in `u_retry_sum`, with the crossbar, register block, skid buffer and conflict unit holding most failing endpoints | runs/slice_route.rst, runs/top_route.rst |
+| Throughput | 4 rows per cycle on uniform keys up to 60% load | 4,934 rows per 1,000 cycles, the lowest of the workload run's batches of 1, 8 and 32 keys and 60% load (slice-signoff-13, RTL of 171d6aa); hot_key's crowded-slice sets, four of them with their crowded keys sharing a bank, each above 4,000 (specification, Row combining) | signoff bench |
+| Cells | 24,000 per slice, 17,000 for the top's own logic | slice 33,766 standard cells routed (slice-route-10; 28,039 in slice-route-9 with four write-back entries a bank). Top 67,378 at synthesis (61,978 logic cells without buffers and ties), 112,267 in the top's rows after global route (top-route-9) | runs/top_route.rst |
+| SLVT share | at most 35% of cells | slice 12.9% routed (slice-route-10), top 13.4% at synthesis (top-route-9) | |
+| Slice utilization | 53% | 53.8% placed (`make check-floorplan` passes, 53% within 2 points), 57.0% after the tree and routed, in a 129.87 um outline (slice-route-10) | runs/slice_route.rst |
 | Channels between slices | at most 10 um | 9.67 um (top floorplan of top-grt-3, unchanged since) | |
 | Routing layers | slices M1 to M5, top M1 to M7, M8 and M9 power | flow settings, checked on the placed slice and the placed top by `scripts/check_floorplan.tcl` | |
-| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% on cells and nets, 10% on SRAMs | in the constraints of both levels, and read by the slice's sign-off run | |
-| I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in its sign-off run; the top's are read by the sdc check (passes on the synthesized top, RTL of dfc3cff) | |
-| Hold | met at SS and FF | slice: +3.6 ps at FF in its sign-off run. Top: top-route-9 met after its tree (12,547 hold buffers), -19.2 ps at global route (-0.3 ns) after 8,019 more; top-route-8 -85.1 ps routed (flow's final report), -87.3 ps at FF in flat timing; top-route-6 -51.4 ps at FF in top-signoff-3 | runs/slice_route.rst, runs/top_route.rst |
-| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 182.0 ps mean and 33.3 ps spread at SS (slice-route-9). Top: from the port across both routed levels, insertion 1,001.2 ps and skew 242.3 ps at SS (`make clock-hierarchy`, top-route-8); top-route-9 at global route: the top's registers from 552.4 to 1,001.3 ps at SS, the slice pins from 666.6 to 714.3 ps. A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
-| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.44% on VDD and 0.43% on VSS with each SRAM at 4 mW (slice-signoff-12; 0.445% at the SRAMs' Liberty power before); top 2.57% on VDD and 2.58% on VSS against 2.0% (top-route-7, slices at their Liberty power) | runs/top_route.rst |
-| Power | each SRAM at 4 mW | slice 22.0 mW on the workload with each SRAM at 4 mW (slice-signoff-12; the SRAMs' Liberty views give 2.83 mW each, and `power.macro_mw` adds 1.17 mW); top: 180.4 mW on top-route-6 with each slice at its Liberty power (17.44 mW) | |
+| Uncertainty, OCV | 30 ps setup, 8 ps hold, 5% on cells and nets, 10% on SRAMs | in the constraints of both levels, and read by both levels' sign-off runs | |
+| I/O budgets | 450 ps in, 400 ps out, 4 ns register port | slice ports pass in slice-signoff-13; the top's pass the sdc and constrained checks of top-layout-4 | |
+| Hold | met at SS and FF | slice: -5.0 ps at FF on one endpoint, into an SRAM's write data (slice-signoff-13). Top: -43.2 ps at FF (805 endpoints, -7.6 ns), -30.6 ps at TT and -6.2 ps at SS (top-layout-4) | runs/slice_route.rst, runs/top_route.rst |
+| Clock tree | skew at most 100 ps, insertion at most 590 ps | slice: 191.5 ps mean and 44.6 ps spread at SS (slice-route-10). Top (top-route-9, final report): the top's registers from 534.9 to 997.2 ps at SS, the slice pins from 652.4 to 688.2 ps; from the port across both levels insertion 997.2 ps and skew 194.8 ps (`make clock-hierarchy`). A double-width trunk in this floorplan is bounded at about 590 ps (`runs/top_clock.rst`) | runs/top_route.rst |
+| Static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | slice 0.35% (slice-signoff-13, each SRAM at 4 mW). Top 3.37% on VDD at u_slice_5 and 3.38% on VSS at u_slice_7 against 2.0%, with each slice at its own run's 22.89 mW (top-power-4); 2.57% and 2.58% in top-route-7 with the slices at their Liberty power | runs/top_route.rst |
+| Power | each SRAM at 4 mW | slice 22.9 mW on the workload with each SRAM at 4 mW (slice-signoff-13; the SRAMs' Liberty views give 2.83 mW each, and `power.macro_mw` adds 1.17 mW). Top 225.5 mW on the workload, each slice counted at its own run's 22.89 mW (top-power-4) | |
 
 ## Status
 
 Sign-off so far:
 
-| Check | agg_slice (slice-route-9 rebuilt, sign-off run slice-signoff-12) | rorqual_agg (top-route-6 without its ECO, whole run top-signoff-3, SIGNOFF FAIL, RTL of f78ca57) |
+| Check | agg_slice (slice-route-10, whole run slice-signoff-13) | rorqual_agg (top-route-9 on slice-route-10, `--only` runs top-layout-4 and top-power-4) |
 |---|---|---|
-| lock, design, bench, coverage, mutants | pass (on the RTL and bench of dfc3cff: bench rate 4,920 rows per 1,000 cycles; coverage 99.7% of lines and 99.0% of branches, mutants 93.3% and control 80.0%: survivors `agg_bank.sv:138` and `agg_round_robin.sv:18` in the draw of all mutants, and `agg_round_robin.sv:28` twice, `agg_slice.sv:303` and `agg_bank.sv:214` in the control draw) | pass on the RTL and bench of dfc3cff, in `signoff run --only lock,design,bench,mutants,coverage`: coverage 99.9% of lines and 99.3% of branches, mutants 93.3% and control 100%, survivors `agg_bank.sv:138` and `agg_bank.sv:214` |
-| corners, parasitics, constrained, exceptions, crossings, equiv, rtl, grid, macros, placement, structure, gatesim, clocks, sdc, drc, size | pass (constrained and slack now with shift-mode timing of the gated flops) | pass except as below (top-signoff-3) |
-| slack | pass (+0.8 ps setup at SS, +3.6 ps hold at FF, func and shift) | open: setup -268.9 ps at SS, hold -51.4 ps at FF (983 endpoints) |
-| power, ir | pass: 22.0 mW with each SRAM at 4 mW, static drop 0.44% on VDD and 0.43% on VSS against 0.5% | power passes (180.4 mW, slices at their Liberty power), ir open (3.27% on VDD, 3.79% on VSS against 2.0%) |
-| size, sdc | pass | open: size (57,507 logic cells against 51,000; 61,978 on the RTL of dfc3cff); sdc was open on the locked limits' ECO-mode entries, which now pass |
-| drc | pass | open: M6.W.3 (18 markers) and M7.W.3 (8) at the ends of the clock trunk's double-width wires, M4.S.2 (2), on 447 of 2,232 windows |
-| clocks | pass | open: port registers up to 81.9 ps from their mean arrival at SS against 50 ps, clock slew 84.3 ps at TT on 2 pins of the clk_reg tree (top-route-7: pass) |
-| lvs | open: 2 shorts, from the route's markers | no short |
-| routing | open: 6 markers in one spot at the east column's mouth | no marker |
-| electrical | open: slew over 320 ps on 237 pins at SS, 62 at TT and 54 at FF | open: slew over 320 ps on 1,665 pins at SS (worst 824.7 ps) |
-| levels | not applicable | open: the slice's run says OPEN |
-| `signoff run --early` | pass on the placed slice | on the synthesized top of dfc3cff, sdc passes with the locked limits' optional eco_func entries |
-
-The top's column is of an older RTL and layout: top-route-9 has reached
-global route and no sign-off check has run on it.
+| lock, design, bench, coverage, mutants | pass: bench 4,934 rows per 1,000 cycles; coverage 99.7% of lines and 99.0% of branches; mutants 93.3% and control 75.0%, survivors `agg_bank.sv:140` and `agg_round_robin.sv:18` in the draw of all mutants, and `agg_round_robin.sv:28` twice, `agg_slice.sv:303`, `agg_bank.sv:161` and `agg_bank.sv:216` in the control draw | not run on this RTL as a sign-off run; the bench's twelve runs pass in a local Verilator build (seed 1) |
+| size | pass | open: 61,978 logic cells at synthesis against 51,000 |
+| placement, grid, structure, corners, parasitics, constrained, exceptions, sdc, clocks | pass; also crossings, gatesim, equiv, rtl and drc | pass in top-layout-4 (clocks 16 of 16 items) |
+| macros | pass | fail: the layout was made with the slice's tree-stage LEF, whose obstructions on the implant layers and M1 to M4 differ in 11 places from the routed slice's |
+| slack | fail: hold -5.0 ps at FF on one endpoint in func and shift (listed since the run); setup passes | open: setup -198.5 ps at SS (389 endpoints), hold -43.2 ps at FF (805 endpoints), the same in shift |
+| electrical | open: slew over 320 ps on 347 pins at SS, 119 at TT and 88 at FF | open: slew over 320 ps on 279 pins at SS, 103 at TT and 110 at FF (worst 823.2 ps) |
+| lvs | open: 10 shorts, from the route's markers | fail: 49 shorts, from the route's 618 markers |
+| routing | open: 49 markers at the east column's mouth | fail: 4 of 31 items pass; end-of-line, cut-spacing and cut-short rules broken on M2 to M6 in the spot of the route's markers |
+| power, ir, levels | pass: 22.9 mW on the workload with each SRAM at 4 mW, static drop 0.35% against 0.5%; levels not applicable | power passes (225.5 mW); ir open: 3.37% on VDD and 3.38% on VSS against 2.0%, worst inside slices 5 and 7 at mid-height; levels open, since the slice's run says FAIL |
+| drc, gatesim, equiv, rtl, crossings | pass | not run on top-route-9 |
 
 The project's own checks:
 
 | Check | Command | Result |
 |---|---|---|
-| scan flush through every chain | `make scan-flush` | passes on the placed slice (2 chains of 3,030) and on the placed top with the slices as shift registers (20 chains); `make scan-flush-bad` fails as it must |
+| scan flush through every chain | `make scan-flush` | passes on the routed slice-route-10 (2 chains of 3,888); on the top (20 chains, 17,085 scan flops) its Icarus simulation had not ended after about 30 minutes and was stopped for the session's time, so the top's flush is not passed on this layout (it passed on the placed top of an earlier RTL); `make scan-flush-bad` fails as it must |
 | four-state reset in Icarus | `make four-state` | passes on a Yosys netlist of the RTL, because Icarus 13 cannot read some indexed selects of the RTL (`rtl/agg_output_stage.sv` among them); the netlist's muxes treat X differently from the RTL's if statements; `make four-state-bad` fails as it must |
-| flat timing across the hierarchy | `make flat-timing` | not run on top-route-9, which is not routed. It failed on top-route-8 with slice-route-9: setup -141.5 ps and hold -61.3 ps at SS; at FF setup +208.7 ps and hold -87.3 ps; `make flat-timing-bad` fails as it must |
-| clock insertion and skew from the port | `make clock-hierarchy` | not run on top-route-9. It failed on top-route-8 with slice-route-9: insertion 1,001.2 ps, skew 242.3 ps over 65,003 sinks at SS |
-| floorplan and scan targets | `make check-floorplan`, `make check-floorplan-top` | the placed slice passes 10 of 11 checks, and its utilization (42.8% against 53% within 2 points) is reported as open because `signoff/pending` lists it; the placed top is checked by CI; each fails on a spoiled copy, which is read without that list |
+| flat timing across the hierarchy | `make flat-timing` | fails on top-route-9 with slice-route-10: at SS setup -200.1 ps (-11.5 ns; through the slice pins -51.3 ps) and hold -7.8 ps; at FF setup +190.4 ps and hold -44.5 ps (-13.1 ns; through the slice pins +0.2 ps); 360 drivers without a load (the tree builder's clkload cells) carry no parasitics; `make flat-timing-bad` fails as it must |
+| clock insertion and skew from the port | `make clock-hierarchy` | fails on top-route-9 with slice-route-10: insertion 997.2 ps from the `clk_core` port at SS (limit 590), skew 194.8 ps over 79,247 sinks (limit 100), the top's own registers from 802.4 to 997.2 ps and the slices' from 827.0 to 920.5 ps |
+| floorplan and scan targets | `make check-floorplan`, `make check-floorplan-top` | the placed slice passes 11 of 11 checks (slice-route-10, utilization 53.8%); the placed top passed 10 of 10 on top-route-9's placement; each fails on a spoiled copy, which is read without `signoff/pending` |
 | bound on the clock trunk | `make trunk-bound` | 28.5 ps per 100 um at best on double-width M6 at SS, before derate (`runs/trunk_bound.txt`) |
 | slice LEF's M5 strip | `tclsh flow/scripts/slice_lef_strip.tcl LEF` | run by every abstract step; refuses a LEF whose M5 obstruction is already a strip |
 
@@ -98,8 +90,8 @@ once the slice has been in reset (`checks_on`, under `ifndef SYNTHESIS`).
 Commit dfc3cff changes the top's lane queues and ROWS counter, each for
 a testbench run that failed on the RTL before it: hot_key's batches with
 a crowded slice ran at 3,097, 2,424 and 3,191 rows per 1,000 cycles
-against 4,000, and backpressure read ROWS 192 with 208 rows taken. The
-next commit sizes each bank's write-back buffer at seven entries, four for
+against 4,000, and backpressure read ROWS 192 with 208 rows taken.
+Commit 171d6aa sizes each bank's write-back buffer at seven entries, four for
 pending writes beside the three that retained entries and rows in flight can
 take (specification, Forwarding and write-back buffer), for hot_key's sets
 whose crowded keys share a bank: on the RTL before it, 6 of 8 keys with six
@@ -112,18 +104,18 @@ Work that is closed:
 - the specification, the interface description, the design review table and
   the integration notes in `doc/`,
 - the reference model, the hash check and the performance model, which set the
-  lane-queue depth (8, with row combining), the link credits (8) and the retry
-  depth (16),
+  lane-queue depth (8, with row combining), the link credits (8), the retry
+  depth (16) and the write-back buffer (seven entries a bank),
 - the RTL of both levels at full size, and the testbench, whose twelve runs
-  pass on the RTL of dfc3cff,
+  pass on the RTL of 171d6aa,
 - the flow of both levels to GDS, with floorplans, macro and pin
   placement, power grids, scan flop replacement and chain stitching, clock
   trunk and local trees, repair after the tree and after global route,
   and the slice's timing ECO on the routed database,
-- the slice routed to GDS with its timing ECO (slice-route-9) and its
-  sign-off run slice-signoff-12, open on the items listed below,
-- the top routed to GDS without a router marker or a short (top-route-6,
-  top-route-8), and its whole sign-off run top-signoff-3 on top-route-6,
+- the slice routed to GDS with its timing ECO (slice-route-10) and its
+  whole sign-off run slice-signoff-13, open or failing on the items below,
+- the top routed to GDS on the present RTL (top-route-9), with its layout,
+  timing, power and ir checks run as `--only` runs,
 - the shift mode's constraints at both levels, which hold the scan flops'
   `SE` pins and leave the clock gates' test enables free, so that the
   gated flops' shift paths are timed,
@@ -131,40 +123,56 @@ Work that is closed:
 
 Work that is open:
 
-- top-route-9, the layout of the present RTL: its detailed route, to be started again from the global-route database with nothing else heavy on the machine. Its
-  whole sign-off run, the flat timing and the clock checks have not run.
-- The top's timing: setup -104.7 ps at SS and hold -19.2 ps at global
-  route in top-route-9; top-route-8 missed setup by 139.8 ps and hold by
-  85.1 ps routed. Most setup misses lie in the gather and crossbar link
-  registers, the register block and the skid buffer.
-- The top's ECO stage: its one complete run (top-eco-1) re-routed the
-  whole design and left setup -718.1 ps, because its session had not
-  applied the list of cells not to use; `eco_repair` now applies it, and
-  the mended stage has not run (`TOP_ECO=1` runs it).
-- The top's slew (335 pins over 320 ps at SS in top-route-7) and drc
-  (M6.W.3 and M7.W.3 at the trunk's wire ends, 2 M4.S.2 markers in
-  top-signoff-3; later layouts not run through the deck).
-- The slice's route: 6 markers (2 shorts) in one spot at the east
-  column's mouth; rerouting their nets in the ECO stage did not converge.
-- The slice's slew: 237 pins over 320 ps at SS, 62 at TT and 54 at FF, most of them made by the global
-  route's detours at the column mouths.
-- The clock insertion: about 670 to 710 ps to the slice pins and 182 ps
-  inside the slice, against 590 ps, and a spread of 448.9 ps among the
-  top's own registers at global route in top-route-9. In this floorplan a
-  double-width trunk is bounded at about 590 ps (`runs/top_clock.rst`).
-- The top's IR drop: 2.57% on VDD and 2.58% on VSS against 2.0% in
-  top-route-7, with the slices at their Liberty power; with each SRAM at
-  4 mW the drop at the top has not been run.
-- The slice's utilization: 42.8% placed, 45.6% routed, against 53%; the
-  outline would have to shrink to about 124 um at both levels.
+- The top's whole sign-off run on the present RTL. The checks that ran
+  (top-layout-4, top-power-4) leave the items below; the function checks,
+  gatesim, equiv, rtl, crossings and drc have not
+  run on top-route-9 at the top.
+- The top's layout on the routed slice's LEF: top-route-9 was laid out on
+  the tree-stage LEF, whose obstructions on the implant layers and M1 to
+  M4 reach 2 um less far than the routed slice's, and sign-off's macros
+  check fails. An abstract whose obstructions cover the whole outline on
+  those layers would be the same at every slice stage; it has not been
+  made.
+- The top's scan flush on this layout (`make scan-flush-top`), stopped
+  unfinished for time.
+- The top's route: 618 router markers, 185 of them shorts, in one spot
+  (x 450 to 550 um, y 150 to 200 um) among hold buffers and a free clock
+  net; lvs reads 49 shorts.
+- The top's timing: setup -198.5 ps at SS (389 endpoints) and hold
+  -43.2 ps at FF (805 endpoints) in top-layout-4. The ECO stage
+  (`TOP_ECO=1`) has not run since it was mended.
+- The top's slew: 279 pins over 320 ps at SS, 103 at TT and 110 at FF.
+- The slice's route: 49 markers (13 shorts) at the east column's mouth,
+  where slice-route-9 left 6; lvs reads 10 shorts.
+- The slice's hold: -5.0 ps at FF on one endpoint into an SRAM's write
+  data; its ECO swaps cells for setup and adds no hold buffer.
+- The slice's slew: 347 pins over 320 ps at SS, 119 at TT and 88 at FF.
+- The clock insertion: 652 to 688 ps to the slice pins and 191.5 ps inside
+  the slice, against 590 ps, and 534.9 to 997.2 ps at the top's own
+  registers. In this floorplan a double-width trunk is bounded at about
+  590 ps (`runs/top_clock.rst`).
+- The top's IR drop: 3.37% on VDD and 3.38% on VSS against 2.0%
+  (top-power-4), with each slice at its own run's 22.89 mW; the worst drop
+  lies inside the slices at mid-height, fed over the top's 26 M9 pin
+  shapes of each rail.
 - The top's own logic is 67,378 cells at synthesis, four times its
   estimate of 17,000, mostly in the gather buffers, the lane queues and the
   skid buffer; the locked cell ceiling is not met.
-- Surviving mutants: at the slice, `agg_bank.sv:138` and
+- Surviving mutants (slice-signoff-13): `agg_bank.sv:140` and
   `agg_round_robin.sv:18` (the order in which the arbiters serve waiting
   rows and write-backs, which the specification does not fix and the
-  ports do not show), and in the control draw `agg_round_robin.sv:28`, `agg_slice.sv:303` (the record clock gate's enable stuck at 1) and `agg_bank.sv:214` (an SRAM enabled on idle cycles whose read nothing uses); at the top `agg_bank.sv:138` and `agg_bank.sv:214`.
-- The hand-off views and the ECO revision.
+  ports do not show), and in the control draw `agg_round_robin.sv:28`
+  twice, `agg_slice.sv:303` (the record clock gate's enable stuck at 1),
+  `agg_bank.sv:216` (an SRAM enabled on idle cycles whose read nothing
+  uses) and `agg_bank.sv:161` (a row whose slot is pending reads the SRAM
+  all the same; the merge still takes the buffer's entry, and no bench
+  run measures a rate that this lowers). The top's mutants have not run on
+  this RTL.
+- The hand-off views and the ECO revision. The ECO scripts
+  (`flow/scripts/top_eco.tcl`, and `flow/scripts/slice_eco.tcl` for
+  `SLICE_ECO=buffers`) stay in the tree outside the default build; the
+  slice's SLVT swap (`slice_eco_vt.tcl`) runs in it. They run at commit
+  15da6bd.
 
 The design is not signed off.
 
@@ -177,8 +185,8 @@ with its own placement checks, `signoff run --early` on the placed slice and
 on the synthesized top level, the top flow through detailed placement on the
 slice's placement views, and `scripts/check_floorplan.tcl` on the placed
 slice and the placed top, which holds each to its floorplan and scan targets
-and must fail on a spoiled copy. A miss that `signoff/pending` lists (the
-slice's utilization) is reported as open, not failed. It also runs the
+and must fail on a spoiled copy. A miss that `signoff/pending` lists would
+be reported as open, not failed; none is listed now. It also runs the
 four-state reset check and the slice's scan flush, each with its bad input
 that must fail. It ends with a line of passed and failed steps.
 
@@ -191,7 +199,7 @@ that must fail. It ends with a line of passed and failed steps.
 | `make slice-place`, `make slice-abstract` | slice flow through placement, and its LEF and Liberty views |
 | `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-finish` | the slice's later stages: tree, global and detailed route, the timing ECO on the routed database (SLVT swaps in place; `SLICE_ECO=buffers` inserts buffers, `SLICE_ECO=0` skips it), and the final database with its GDS |
 | `make top-synth`, `make top-place` | top-level flow through synthesis or placement |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and trees, routing, the timing ECO on the routed database (off by default, `TOP_ECO=1` runs it) and GDS |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and trees, routing, the timing ECO on the routed database (off by default, `TOP_ECO=1` runs it) and GDS. The stages through detailed route read the slice views in `TOP_EARLY_VIEWS` (by default `TOP_SLICE_VIEWS`, which is `build/agg_slice`), so that the top can be placed on the slice's tree-stage views while the slice is routed; the ECO and final stages read `TOP_SLICE_VIEWS` and refuse a LEF that differs from the early one |
 | `make scan-flush`, `make four-state`, `make flat-timing`, `make clock-hierarchy` | the project's own checks; each has a `-bad` target that must fail. `FLAT_CONTINUE=1` reports the timing figures even where drivers lack parasitics, and the check still fails |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the own checks |
 | `make perf`, `make hash`, `make model-case` | performance model, hash check, testbench case from the reference model |
