@@ -26,9 +26,10 @@ SLICE_PLACE_INPUTS := flow/agg_slice/place.mk flow/scripts/scan_stitch.tcl \
   flow/scripts/slice_global_place.tcl flow/scripts/slice_connect.tcl flow/scripts/slice_padding.tcl
 SLICE_CTS_INPUTS := flow/agg_slice/cts.mk flow/scripts/slice_cts_pre.tcl flow/scripts/slice_padding.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock.tcl flow/scripts/slice_scan_order.tcl
-SLICE_ROUTE_INPUTS := flow/agg_slice/route.mk flow/scripts/slice_grt_post.tcl flow/scripts/slice_padding.tcl
+SLICE_ROUTE_INPUTS := flow/agg_slice/route.mk flow/scripts/slice_grt_post.tcl flow/scripts/slice_padding.tcl \
+  flow/scripts/eco_hold.tcl flow/scripts/hold_cells.tcl
 SLICE_ECO_INPUTS := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_eco_vt.tcl \
-  flow/scripts/slice_padding.tcl
+  flow/scripts/slice_padding.tcl flow/scripts/hold_cells.tcl
 
 SLICE_STAGES := \
   'synth 1_1_yosys_canonicalize.rtlil {$(SLICE_SYNTH_INPUTS)}' \

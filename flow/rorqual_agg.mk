@@ -44,11 +44,11 @@ TOP_FINAL_VIEWS = $(wildcard $(addprefix $(TOP_SLICE_VIEWS)/,agg_slice.lef agg_s
 TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/top_gpl_check.tcl \
   flow/scripts/top_place_scan_tree.tcl
 TOP_CTS_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl \
-  flow/scripts/clock_leaves.tcl flow/scripts/eco_route.tcl
+  flow/scripts/clock_leaves.tcl flow/scripts/eco_route.tcl flow/scripts/hold_cells.tcl
 TOP_GRT_INPUTS = flow/rorqual_agg/route.mk flow/scripts/top_grt_pre.tcl flow/scripts/top_grt_post.tcl \
-  flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl
+  flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl flow/scripts/hold_cells.tcl
 TOP_ECO_INPUTS = flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_hold.tcl \
-  flow/scripts/top_eco.tcl $(TOP_FINAL_VIEWS)
+  flow/scripts/hold_cells.tcl flow/scripts/top_eco.tcl $(TOP_FINAL_VIEWS)
 TOP_FINISH_INPUTS = $(TOP_FINAL_VIEWS)
 
 # Restart each stage whose inputs' content changed

@@ -15,3 +15,12 @@ export POST_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_grt_post.tcl
 # stubborn tiles without removing it. The passes end at 20, and what is
 # left stands in the route's DRC report.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Hold after global route
+# The misses that the routes' parasitics show get HB4xp67 delay cells in
+# front of their pins, to HOLD_SLACK_MARGIN (cts.mk), where setup keeps 50
+# ps to spare (slice_grt_post.tcl). One HB4xp67 takes about 70 ps from
+# setup at SS.
+export SLICE_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export SLICE_HOLD_STEP_COST = 70
+export SLICE_HOLD_SETUP_RESERVE = 50

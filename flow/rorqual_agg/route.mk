@@ -22,19 +22,25 @@ export CTS_CLUSTER_DIAMETER = 30
 # The local trees are lengthened to the slices' own mean insertion, which
 # the slice's clock report gives, and the constraints are read again so
 # that the port budgets follow the tree. The routed slice's tree has a mean
-# of 181.6 ps at SS on its extraction in slice-route-6
+# of 191.5 ps at SS on its extraction in slice-route-10
 # (build/agg_slice/reports/.../slice_clock_6_final.txt), and the top reads
 # the views of that routed slice.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export TOP_SDC = $(TOP_ROOT)/constraints/rorqual_agg_flow.sdc
-export TOP_SLICE_LATENCY ?= 182
+export TOP_SLICE_LATENCY ?= 192
 export HOLD_SLACK_MARGIN = 15
-# The hold misses that repair_timing leaves (RSZ-0064) get BUFx2 cells in
-# front of their pins where setup has more than 100 ps to spare, after the
-# tree stage's repair, after global route and in the ECO
-# (eco_hold_delay in flow/scripts/eco_route.tcl)
-export TOP_HOLD_CELL = BUFx2_ASAP7_75t_R
+# The hold misses that repair_timing leaves (RSZ-0064) get HB4xp67 delay
+# cells in front of their pins where setup has more than 100 ps to spare,
+# after the tree stage's repair, after global route and in the ECO
+# (eco_hold_delay in flow/scripts/eco_route.tcl, eco_hold.tcl). The
+# repairs themselves may use the HB cells only for hold
+# (flow/scripts/hold_cells.tcl). BUFx2 cells, at about a third of the
+# delay, took 8,019 buffers after global route in top-route-9, which stood
+# at up to 97% of the rows over u_slice_3's pins, where its detailed route
+# left 618 markers. One HB4xp67 takes about 70 ps from setup at SS.
+export TOP_HOLD_CELL = HB4xp67_ASAP7_75t_R
+export TOP_HOLD_STEP_COST = 70
 export TOP_HOLD_SETUP_RESERVE = 100
 export SETUP_SLACK_MARGIN = 0
 

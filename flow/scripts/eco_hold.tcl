@@ -17,7 +17,7 @@
 # setup +92.6 ps), while their worst hold path came from
 # u_conflict.out_save[138] through _070918_/A with +601.3 ps of setup
 # slack. Buffers go in front of the chosen pins, one a round, while the
-# pin's setup loss on the placement estimate, plus 25 ps for the next
+# pin's setup loss on the placement estimate, plus STEP_COST for the next
 # buffer, stays within its budget.
 # Returns the number of buffers inserted.
 # A slack of an unconstrained side is infinite: held at 1 us, so that the
@@ -26,19 +26,25 @@ proc eco_hold_slack {pin side} {
   return [expr {min(max(double([get_property $pin slack_$side]), -1.0e6), 1.0e6)}]
 }
 
-proc eco_hold_delay_within_setup {block prefix cell_name target setup_reserve rounds} {
+# STEP_COST is what one more buffer is expected to take from setup, in ps:
+# about 25 for BUFx2 and 70 for HB4xp67 at SS.
+proc eco_hold_delay_within_setup {block prefix cell_name target setup_reserve rounds {step_cost 25.0}} {
   set cell [lindex [get_lib_cells */$cell_name] 0]
   if {$cell eq ""} {
     error "eco_hold: no library cell $cell_name"
   }
   set dbu [$block getDbUnitsPerMicron]
-  set step_cost 25.0
-  # data inputs of the registers and the slices' inputs other than their
-  # clock pins
+  # data inputs of the registers, and the inputs of the hard macros (the
+  # slices at the top, the SRAMs in a slice) other than their clock pins
   set endpoints [all_registers -data_pins]
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet u_slice_*] -filter "direction == input"] {
-    if {![get_property $pin is_clock]} {
-      lappend endpoints $pin
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend endpoints $pin
+      }
     }
   }
   # what each failing pin lacks, the input pin furthest upstream on its

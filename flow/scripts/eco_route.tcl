@@ -6,6 +6,8 @@
 # changed or moved, and routes them again. Hook scripts are sourced inside
 # a procedure, so the shared state is global.
 
+source [file join [file dirname [info script]] hold_cells.tcl]
+
 # Read one extraction for every corner
 proc eco_read_spef {spef} {
   if {![file exists $spef]} {
@@ -184,7 +186,8 @@ proc eco_repair {block {incremental 1}} {
     global_route -start_incremental
   }
   repair_design_helper
-  repair_timing_helper -max_buffer_percent 40
+  repair_timing_helper -setup -max_buffer_percent 40
+  hold_cells_repair -max_buffer_percent 40
   return $before
 }
 
@@ -194,7 +197,7 @@ proc eco_repair {block {incremental 1}} {
 # at u_crossbar.g_lane[1].u_queue.g_entry[1].slot[2]/SI, a scan hop
 # between two local trees with +852.9 ps of setup slack. Each endpoint
 # whose hold slack is under TARGET at a corner, and whose setup slack is
-# over SETUP_RESERVE, gets BUFx2 cells in front of its pin, one in each
+# over SETUP_RESERVE, gets CELL_NAME cells in front of its pin, one in each
 # round, until it has gained what it lacked or the rounds run out. The
 # new cells and nets are named PREFIX_N and PREFIX_net_N.
 # What each pin lacks is read on the parasitics in force (global route's,

@@ -50,6 +50,7 @@ puts "slice_abstract: wrote $liberty from $stage"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/agg_slice.lef
   source [file join [file dirname [info script]] slice_lef_strip.tcl]
+  slice_lef_outline $views/agg_slice.lef
   slice_lef_strip $views/agg_slice.lef
   puts "slice_abstract: wrote $views/agg_slice.lef from $stage"
 }

@@ -11,8 +11,57 @@
 # only in a strip along the north edge, where the pins are, and the top's
 # floorplan (top_floorplan.tcl) blocks M5 over the rest of each slice.
 #
+# Before the strip is cut, slice_lef_outline widens every obstruction to
+# the slice's whole outline. write_abstract_lef bounds them by the shapes
+# that the stage holds, so the routed slice's LEF (from y 0.181 um to x
+# 128.291 um, slice-route-10) differed from its tree-stage LEF (from y
+# 2.137 um to x 127.71 um), and a top laid out on the one could not be
+# handed off with the other. Over the whole outline the obstructions are
+# the same at every stage, and they cover whatever the routed slice draws.
+#
 # Usage: tclsh slice_lef_strip.tcl LEF, or source it and call
-# slice_lef_strip LEF. The strip begins 0.6 um below the lowest signal pin.
+# slice_lef_outline LEF, then slice_lef_strip LEF. The strip begins 0.6 um
+# below the lowest signal pin.
+
+proc slice_lef_outline {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+
+  if {![regexp {\n  SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    error "slice_lef_outline: no SIZE in $path"
+  }
+  set start [string first "\n  OBS" $text]
+  set end [string first "\n  END" $text [expr {$start + 1}]]
+  if {$start < 0 || $end < 0} {
+    error "slice_lef_outline: no OBS section in $path"
+  }
+  set lines {}
+  set layer ""
+  set count 0
+  foreach line [split [string range $text $start $end] "\n"] {
+    if {[regexp {LAYER (\S+) ;} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^(\s+RECT\s+)\S+\s+\S+\s+\S+\s+\S+(\s*;)} $line -> head tail]} {
+      if {$layer eq ""} {
+        error "slice_lef_outline: an obstruction without a layer in $path"
+      }
+      # M5's obstruction becomes a strip along the pins afterwards
+      set line "${head}0 0 $width $height$tail"
+      incr count
+    }
+    lappend lines $line
+  }
+  if {$count == 0} {
+    error "slice_lef_outline: no obstruction rectangle in $path"
+  }
+  set text [string replace $text $start $end [join $lines "\n"]]
+
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "slice_lef_outline: $count obstructions of $path widened to 0 0 $width $height um"
+}
 
 proc slice_lef_strip {path} {
   set channel [open $path r]
@@ -67,5 +116,6 @@ if {[info exists argv0] && [file tail $argv0] eq "slice_lef_strip.tcl"} {
     puts stderr "usage: tclsh slice_lef_strip.tcl LEF"
     exit 2
   }
+  slice_lef_outline [lindex $argv 0]
   slice_lef_strip [lindex $argv 0]
 }

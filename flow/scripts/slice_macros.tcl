@@ -66,3 +66,27 @@ foreach left [list [expr {$x(0) + $sram_width}] [expr {$x(2) + $sram_width}]] {
     -max_density 40
   puts [format "slice_macros: mouth blockage at x %.2f to %.2f um, 40%%" $left $right]
 }
+
+# Keep the corners at the read data pins free of cells
+# The global placer puts the output record's select (slice_padding.tcl) at
+# the north end of bank 2's pins, the corner of the east column's mouth,
+# and legalization moves it only locally. In slice-route-10, with the
+# seven-entry write-back buffers, the 3 x 3 um bins there held cells on
+# 79 to 81% of their area, and 47 of the detailed route's 49 markers lay
+# at x 84 to 88 um, y 86 to 90 um, among the select's OA222x2 cells and
+# its select nets. Each corner where an SRAM's pins face a logic column
+# gets a hard placement blockage from the SRAM's edge 8 um into the column
+# and from 3 um below its top to 5 um above, so that the wires that turn
+# there have the rows to themselves and the select lies around it.
+foreach bank {0 1 2 3} side {east west east west} {
+  if {$side eq "east"} {
+    set left [expr {$x($bank) + $sram_width}]
+    set right [expr {$left + 8.0}]
+  } else {
+    set right $x($bank)
+    set left [expr {$right - 8.0}]
+  }
+  create_blockage -region [list $left [expr {$sram_top - 3.0}] $right [expr {$sram_top + 5.0}]]
+  puts [format "slice_macros: corner blockage of bank %d at x %.2f to %.2f um, y %.2f to %.2f um" \
+    $bank $left $right [expr {$sram_top - 3.0}] [expr {$sram_top + 5.0}]]
+}

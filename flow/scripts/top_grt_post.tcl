@@ -55,7 +55,10 @@ set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)
 top_grt_repair -setup
 set ::env(SETUP_SLACK_MARGIN) 0
 if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
+  source [file join [file dirname [info script]] hold_cells.tcl]
+  hold_cells_free
   top_grt_repair -hold
+  hold_cells_bar
 }
 # Hold misses on the routes' parasitics get buffers in front of their
 # pins, which are routed with the rest; top-route-5 left -99.8 ps here
@@ -65,7 +68,7 @@ if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
 # 8,755 buffers here, and setup fell from -36.6 to -181.2 ps.
 source [file join [file dirname [info script]] eco_hold.tcl]
 eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
-  $::env(TOP_HOLD_SETUP_RESERVE) 10
+  $::env(TOP_HOLD_SETUP_RESERVE) 10 $::env(TOP_HOLD_STEP_COST)
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

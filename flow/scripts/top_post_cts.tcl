@@ -119,9 +119,12 @@ foreach node $nodes {
 }
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
-# Repair setup and hold with the tree in place, then delay the hold misses
-# that the repair leaves (RSZ-0064, eco_route.tcl), then legalize
-repair_timing_helper
+# Repair setup, then hold with the delay cells free (hold_cells.tcl),
+# with the tree in place, then delay the hold misses that the repair
+# leaves (RSZ-0064, eco_route.tcl), then legalize
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_timing_helper -setup
+hold_cells_repair
 source [file join [file dirname [info script]] eco_route.tcl]
 eco_hold_delay [ord::get_db_block] cts_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
   $::env(TOP_HOLD_SETUP_RESERVE) 10
