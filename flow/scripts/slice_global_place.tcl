@@ -49,6 +49,7 @@ proc column_of {iterm middle_left middle_right sram_top} {
 # above their place, and legalized later. A lone repair buffer then moves
 # instead of the adder that it drives.
 set lifted 0
+set lifted_cells [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
   set moves {}
   foreach net [$block getNets] {
@@ -86,10 +87,73 @@ for {set pass 0} {$pass < 3} {incr pass} {
   dict for {name inst} $moves {
     lassign [$inst getLocation] x y
     $inst setLocation $x $band_bottom
+    dict set lifted_cells $name $inst
     incr lifted
   }
 }
 puts "slice_global_place: lifted $lifted cells that join the logic columns"
+
+# Spread the lifted cells over the band
+# Lifted onto the band's lowest row at their own x, the output record's
+# select stacked at the east column's mouth to twice the area of its
+# 3 x 3 um bins, inside the corner blockage (slice_macros.tcl), and
+# legalization spread it only locally. Each lifted cell goes to the
+# lowest 2 x 2 um bin of the band, at its own x or up to four bins aside,
+# where the cells and blockages there leave it room under 70% of the bin.
+# The band around the mouths is at 50 to 80%, so a tighter limit leaves
+# most of the select in its stack.
+set bin [expr {2 * $dbu}]
+set core [$block getCoreArea]
+set band_top [$core yMax]
+set fill [dict create]
+proc bin_add {fill_name column row area} {
+  upvar 1 $fill_name fill
+  dict set fill $column,$row [expr {[dict exists $fill $column,$row] ? [dict get $fill $column,$row] + $area : $area}]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] <= $band_bottom || [[$inst getMaster] getType] eq "BLOCK" ||
+      [dict exists $lifted_cells [$inst getName]]} {
+    continue
+  }
+  bin_add fill [expr {[$box xMin] / $bin}] [expr {([$box yMin] - $band_bottom) / $bin}] \
+    [expr {double([$box getDX]) * [$box getDY]}]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    continue
+  }
+  set box [$blockage getBBox]
+  for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+    for {set row [expr {max(0, ([$box yMin] - $band_bottom) / $bin)}]} {$row <= ([$box yMax] - $band_bottom) / $bin} {incr row} {
+      bin_add fill $column $row [expr {double($bin) * $bin}]
+    }
+  }
+}
+set limit [expr {0.7 * $bin * $bin}]
+set rows [expr {($band_top - $band_bottom) / $bin}]
+set spread 0
+foreach inst [dict values $lifted_cells] {
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  set home [expr {[$box xMin] / $bin}]
+  set found 0
+  for {set row 0} {$row < $rows && !$found} {incr row} {
+    foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+      set column [expr {$home + $offset}]
+      set used [expr {[dict exists $fill $column,$row] ? [dict get $fill $column,$row] : 0.0}]
+      if {$used + $area <= $limit} {
+        set x [expr {$offset == 0 ? [$box xMin] : $column * $bin}]
+        $inst setLocation $x [expr {$band_bottom + $row * $bin}]
+        bin_add fill $column $row $area
+        set found 1
+        incr spread
+        break
+      }
+    }
+  }
+}
+puts "slice_global_place: spread $spread of [dict size $lifted_cells] lifted cells over the band"
 
 # Connect supplies
 # Buffers that placement adds come without supply connections, which the
