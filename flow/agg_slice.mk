@@ -27,7 +27,7 @@ SLICE_PLACE_INPUTS := flow/agg_slice/place.mk flow/scripts/scan_stitch.tcl \
 SLICE_CTS_INPUTS := flow/agg_slice/cts.mk flow/scripts/slice_cts_pre.tcl flow/scripts/slice_padding.tcl flow/scripts/clock_leaves.tcl \
   flow/scripts/slice_cts_post.tcl flow/scripts/slice_clock.tcl flow/scripts/slice_scan_order.tcl
 SLICE_ROUTE_INPUTS := flow/agg_slice/route.mk flow/scripts/slice_grt_post.tcl flow/scripts/slice_padding.tcl \
-  flow/scripts/eco_hold.tcl flow/scripts/hold_cells.tcl
+  flow/scripts/eco_hold.tcl
 SLICE_ECO_INPUTS := flow/scripts/eco_extract.tcl flow/scripts/eco_route.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_eco_vt.tcl \
   flow/scripts/slice_padding.tcl flow/scripts/hold_cells.tcl
 

@@ -17,10 +17,14 @@ export POST_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/slice_grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # Hold after global route
-# The misses that the routes' parasitics show get HB4xp67 delay cells in
-# front of their pins, to HOLD_SLACK_MARGIN (cts.mk), where setup keeps 50
-# ps to spare (slice_grt_post.tcl). One HB4xp67 takes about 70 ps from
-# setup at SS.
-export SLICE_HOLD_CELL = HB4xp67_ASAP7_75t_R
-export SLICE_HOLD_STEP_COST = 70
+# The misses that the routes' parasitics show get BUFx2 cells in front of
+# their pins, to 10 ps, where setup keeps 50 ps to spare
+# (slice_grt_post.tcl). Routing moved the worst hold by under 1 ps in
+# slice-route-10. To HOLD_SLACK_MARGIN (15 ps) with HB4xp67 delay cells,
+# 195 cells went in and setup fell from +0.1 to -77.9 ps on the same
+# parasitics, because each HB4xp67 took far more than its estimate from
+# the paths through it.
+export SLICE_HOLD_CELL = BUFx2_ASAP7_75t_R
+export SLICE_HOLD_TARGET = 10
+export SLICE_HOLD_STEP_COST = 25
 export SLICE_HOLD_SETUP_RESERVE = 50

@@ -238,6 +238,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Scan hops between leaves of the tree need about one hold buffer a flop,
 # more than the resizer's default share of 20% of the instances.
 repair_timing_helper -max_buffer_percent 40
+scan_order_drop_old [ord::get_db_block]
 
 # Legalize the repair and the SRAM buffers
 set_placement_padding -global \

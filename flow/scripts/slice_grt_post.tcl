@@ -35,17 +35,14 @@ if {[info exists ::env(SLICE_GRT_DESIGN)] && $::env(SLICE_GRT_DESIGN)} {
   repair_design_helper
 }
 repair_timing_helper {*}$repair_kind -max_buffer_percent 40
-# Hold misses on the routes' parasitics get delay cells in front of their
+# Hold misses on the routes' parasitics get buffers in front of their
 # pins where setup has room (eco_hold.tcl), routed with the rest. The
 # slice's ECO swaps cells for setup and inserts none, and slice-route-10
 # kept the -5.5 ps that global route read here at FF: -5.0 ps on the
 # routed slice, at an SRAM's wd_in[29].
 source [file join [file dirname [info script]] eco_hold.tcl]
-source [file join [file dirname [info script]] hold_cells.tcl]
-hold_cells_free
-eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(SLICE_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
+eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(SLICE_HOLD_CELL) $::env(SLICE_HOLD_TARGET) \
   $::env(SLICE_HOLD_SETUP_RESERVE) 10 $::env(SLICE_HOLD_STEP_COST)
-hold_cells_bar
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -87,6 +87,20 @@ proc scan_order_drop {net} {
   return $dropped
 }
 
+# Drop what the old order left unloaded
+# repair_design stopped on signal 11 when six such buffers had been
+# removed before it in the same session, so the tree stage's hook calls
+# this after its repairs.
+proc scan_order_drop_old {block} {
+  set dropped 0
+  dict for {name net} $::scan_order_old_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      incr dropped [scan_order_drop $net]
+    }
+  }
+  puts "slice_scan_order: $dropped buffers dropped that only the old order used"
+}
+
 # Read the chain ports
 set chains {}
 foreach bterm [$block getBTerms] {
@@ -252,15 +266,9 @@ foreach index $chains head $heads tail $tails walk $ordered {
   puts "slice_scan_order: chain $index, [llength $walk] clock net groups, $length flops"
 }
 
-# Drop what the old order left unloaded
-set dropped 0
-dict for {name net} $old_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    incr dropped [scan_order_drop $net]
-  }
-}
-puts [format "slice_scan_order: %d flops restitched, %d buffers dropped, longest hop %.1f um" \
-  $hops $dropped $longest]
+# Keep the old nets for the drop after the repairs
+set ::scan_order_old_nets $old_nets
+puts [format "slice_scan_order: %d flops restitched, longest hop %.1f um" $hops $longest]
 if {$hops != $flops} {
   error "slice_scan_order: stitched $hops of $flops scan flops"
 }

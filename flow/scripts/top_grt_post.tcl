@@ -66,9 +66,12 @@ if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
 # less TOP_HOLD_SETUP_RESERVE (eco_hold.tcl): in top-route-6 the form that
 # checks setup on the placement estimate only (eco_hold_delay) put in
 # 8,755 buffers here, and setup fell from -36.6 to -181.2 ps.
+# These are BUFx2 cells, not the tree stage's HB4xp67: in the slice, 195
+# HB4xp67 cells put in here took setup on the routes' parasitics from
+# +0.1 to -77.9 ps, far beyond what the placement estimate gave them.
 source [file join [file dirname [info script]] eco_hold.tcl]
-eco_hold_delay_within_setup [ord::get_db_block] grt_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
-  $::env(TOP_HOLD_SETUP_RESERVE) 10 $::env(TOP_HOLD_STEP_COST)
+eco_hold_delay_within_setup [ord::get_db_block] grt_hold BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) \
+  $::env(TOP_HOLD_SETUP_RESERVE) 10 25
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
