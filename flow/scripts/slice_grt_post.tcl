@@ -48,6 +48,18 @@ global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
+# Repair setup again on the rerouted nets
+# Legalizing and routing the first repair's changes took setup from +0.1 to
+# -76.3 ps in slice-route-11's first global route, through a cloned buffer
+# placed 80 um from its driver.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -setup -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_again.rpt
+global_connect
+
 # Report the repaired routes
 estimate_parasitics -global_routing
 puts "slice_grt_post: timing on global route parasitics after repair"
