@@ -906,3 +906,87 @@ others are those of slice-signoff-12 at their new lines (``agg_bank.sv:140``
 and ``:216``, ``agg_round_robin.sv:18`` and ``:28``, ``agg_slice.sv:303``).
 Power 22.9 mW with each SRAM at 4 mW, static drop 0.35%; drc, gatesim,
 equiv, rtl and crossings pass.
+
+slice-route-11: the column mouth and the hold miss
+--------------------------------------------------
+
+Same RTL (commit 171d6aa), flow of commits f8f12bc to 8a0a1e3 (``make
+slice-grt SLICE_THREADS=8``, then ``make slice-abstract
+SLICE_ABSTRACT_STAGE=6_final SLICE_THREADS=12``).
+
+Cause. The placement hook lifts the cells that join both logic columns
+below the SRAM tops into the north band (``slice_global_place.tcl``). It
+put all 127 of them, mostly the output record's select, on the band's
+lowest row at their own x. In the first global placement of this run the
+3 x 3 um bin at x 84 to 87 um, y 87 to 90 um held cells over 203% of its
+area, and in slice-route-10 the legalized bin held 81%, where 47 of the
+49 route markers lay. The select's OA222x2 cells have seven pins each,
+and its select nets fan out to about 50 of them.
+
+Fixes.
+
+- Hard placement blockages of 8 x 8 um at the four corners where an
+  SRAM's read data pins face a logic column, during global placement
+  (``slice_macros.tcl``).
+- The lifted cells spread over the band's 2 x 2 um bins, each to the
+  lowest bin within 8 um of its x with room under 70%
+  (``slice_global_place.tcl``). All 127 found a bin. The corner bins
+  hold 1 to 5% of cells after global placement, and the select lies
+  beside them at 60 to 72%.
+- Hold misses on the global routes get BUFx2 cells to 10 ps where setup
+  has 50 ps to spare, and setup is repaired a second time on the
+  rerouted nets (``slice_grt_post.tcl``).
+- The restitched scan chains' unused buffers are removed after the tree
+  stage's repairs. Removed before them, repair_design stopped twice on
+  signal 11.
+- The ECO removes the grid's via stack at each marker that the detailed
+  route leaves against a supply net (``slice_eco_vt.tcl``).
+- The abstract's obstructions cover the whole outline
+  (``slice_lef_strip.tcl``), so the LEF is the same at every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - slice-route-10
+     - slice-route-11
+   * - Placement, utilization
+     - 53.8%
+     - 53.8%
+   * - Tree stage, setup / hold
+     - +8.2 / +14.9 ps
+     - +0.8 / +14.2 ps
+   * - Global route, setup / hold after repair
+     - -8.7 / -5.5 ps
+     - +0.6 / +10.0 ps (46 BUFx2)
+   * - Detailed route
+     - 114 min on 14 threads, 49 markers
+     - 46 min on 12 threads (peak 16.9 GB), 1 marker
+   * - ECO, setup before / after
+     - -28.9 / +4.6 ps (191 swaps)
+     - -47.8 / +2.7 ps (402 swaps)
+   * - Final, setup at SS / hold at FF
+     - +4.6 / -5.0 ps
+     - +2.7 / +4.7 ps
+   * - Standard cells, SLVT
+     - 33,766, 12.9%
+     - 33,766, 13.5%
+   * - Tree at SS, mean / spread
+     - 191.5 / 44.6 ps
+     - 185.3 / 39.0 ps
+
+The detailed route's passes left 23,031, 7,180, 6,870, 1,463, 612, 327,
+269, 216, 164, 145, 105, 86, 34, 14, 5, 5 and then 1 violation for the
+last five passes. That one is an M3 spacing between the signal net
+``_07194_`` and the M3 pad of a VSS via stack from a rail to the M5 strap
+at x 84.80 um, y 98.28 um, the same kind as slice-route-6's last marker.
+The ECO removes the stack's three vias and its M3 and M4 pads. The rail
+meets a VSS strap every 5.4 um along its length.
+
+Attempts that failed. Delay cells (HB4xp67) to 15 ps at global route took
+195 cells and setup on the same parasitics from +0.1 to -77.9 ps (TNS
+-11.5 ns). The blockages alone left the lifted select stacked inside the
+east one (203% of the bin), and a spread to bins under half full, within
+4 um, placed only 56 of the 127 cells (141%). After the first setup
+repair at global route, its legalization and rerouting took setup from
++0.1 to -76.3 ps through a cloned buffer placed 80 um from its driver.

@@ -108,6 +108,90 @@ for {set round 0} {$round < 20} {incr round} {
 puts "slice_eco_vt: $swapped cells swapped to SLVT, $refused refused for a different footprint"
 eco_report $report_file "slice VT ECO, after $swapped swaps to SLVT, $refused refused"
 
+# Take out the grid's via stacks at the router's last markers
+# The detailed route of slice-route-11 ended on one marker that its last
+# passes did not move, an M3 spacing between a signal wire and the M3 pad
+# of a VSS stack from a rail up to an M5 strap (slice-route-6 ended on the
+# same kind). Each rail meets a strap of its net every 5.4 um, so the
+# stack at such a marker is removed and the rail stays fed on both sides.
+set stacks 0
+set marker_file $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $marker_file]} {
+  error "slice_eco_vt: no detailed route report at $marker_file"
+}
+set channel [open $marker_file r]
+set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [read $channel]]
+close $channel
+set dbu [$block getDbUnitsPerMicron]
+foreach {match sources x1 y1 x2 y2 layer} $markers {
+  foreach supply {VDD VSS} {
+    if {[lsearch -exact $sources net:$supply] < 0} {
+      continue
+    }
+    set margin [expr {round(0.05 * $dbu)}]
+    set left [expr {round($x1 * $dbu) - $margin}]
+    set right [expr {round($x2 * $dbu) + $margin}]
+    set bottom [expr {round($y1 * $dbu) - $margin}]
+    set top [expr {round($y2 * $dbu) + $margin}]
+    set centres {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box xMax] < $left || [$box xMin] > $right ||
+            [$box yMax] < $bottom || [$box yMin] > $top} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {$layer in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          lappend centres [$box getViaXY]
+        }
+      }
+    }
+    foreach centre [lsort -unique $centres] {
+      lassign $centre x y
+
+      # Remove the vias above the rail, then the pads between them
+      set ends {}
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [$box getViaXY] ne $centre} {
+            continue
+          }
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom ne "M1"} {
+            lappend ends $bottom [[$via getTopLayer] getName]
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+      set pads {}
+      foreach name [lsort -unique $ends] {
+        if {[llength [lsearch -all -exact $ends $name]] == 2} {
+          lappend pads $name
+        }
+      }
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] in $pads &&
+              [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+      puts [format "slice_eco_vt: %s via stack at %.3f %.3f um removed, at a %s marker on %s" $supply \
+        [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $supply $layer]
+      incr stacks
+    }
+  }
+}
+puts "slice_eco_vt: $stacks grid via stacks removed at the router's markers"
+
 orfs_write_db $eco_out
 file copy -force $eco_out $::env(RESULTS_DIR)/5_route.odb
 puts "slice_eco_vt: wrote $eco_out and 5_route.odb"
