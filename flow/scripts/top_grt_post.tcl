@@ -72,6 +72,75 @@ if {[info exists ::env(TOP_GRT_HOLD)] && $::env(TOP_GRT_HOLD)} {
 source [file join [file dirname [info script]] eco_hold.tcl]
 eco_hold_delay_within_setup [ord::get_db_block] grt_hold BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) \
   $::env(TOP_HOLD_SETUP_RESERVE) 10 25
+
+# Spread the hold buffers out of crowded rows
+# Put in front of their pins, top-route-10's 5,459 buffers took the rows
+# over u_slice_3's pins to 85 to 96% of their area, as in top-route-9,
+# whose detailed route left 618 markers there. A buffer whose 5 x 5 um bin
+# is over 70% full moves to the nearest bin within 30 um that has room,
+# which only lengthens its hold path, and the legalizer takes it from
+# there.
+set block [ord::get_db_block]
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set rows_area [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set column [expr {[$box xMin] / $bin}]} {$column <= ([$box xMax] - 1) / $bin} {incr column} {
+    set width [expr {min([$box xMax], ($column + 1) * $bin) - max([$box xMin], $column * $bin)}]
+    dict incr rows_area $column,[expr {[$box yMin] / $bin}] [expr {$width * [$box dy]}]
+  }
+}
+set cells_area [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict incr cells_area [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}] \
+    [expr {[$box getDX] * [$box getDY]}]
+}
+proc top_bin_room {key rows_area cells_area extra} {
+  if {![dict exists $rows_area $key]} {
+    return 0
+  }
+  set used [expr {[dict exists $cells_area $key] ? [dict get $cells_area $key] : 0}]
+  return [expr {$used + $extra <= 0.7 * [dict get $rows_area $key]}]
+}
+set moved 0
+set crowded 0
+foreach inst [$block getInsts] {
+  if {![string match grt_hold_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {[$box getDX] * [$box getDY]}]
+  set column [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+  set row [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+  if {[top_bin_room $column,$row $rows_area $cells_area 0]} {
+    continue
+  }
+  incr crowded
+  set target ""
+  for {set ring 1} {$ring <= 6 && $target eq ""} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && $target eq ""} {incr dx} {
+      foreach dy [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]] {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {[top_bin_room $key $rows_area $cells_area $area]} {
+          set target [list [expr {$column + $dx}] [expr {$row + $dy}]]
+          break
+        }
+      }
+    }
+  }
+  if {$target eq ""} {
+    continue
+  }
+  dict incr cells_area $column,$row [expr {-$area}]
+  dict incr cells_area [join $target ,] $area
+  $inst setLocation [expr {[lindex $target 0] * $bin + $bin / 2}] [expr {[lindex $target 1] * $bin + $bin / 2}]
+  incr moved
+}
+puts "top_grt_post: $moved of $crowded hold buffers in crowded bins moved to bins with room"
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
