@@ -65,9 +65,10 @@ from its clock pin. The neighbour's registers on these paths must therefore be
 clocked at that arrival, which means that the chip's tree must balance them to
 the block's insertion delay. Without this balance the output stream's budget
 would leave almost nothing of the cycle. The arrivals below were measured on
-the routed layout that is handed off (top-route-9 with slice-route-10, its
-final database with extracted parasitics), one corner at a time, by the
-top's report (``flow/scripts/top_report.tcl``).
+the last routed top (top-route-9 with slice-route-10, its final database with
+extracted parasitics), one corner at a time, by the top's report
+(``flow/scripts/top_report.tcl``). The layout to be handed off is being
+routed again, and its arrivals will replace these.
 
 .. list-table::
    :header-rows: 1

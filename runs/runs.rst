@@ -564,3 +564,23 @@ Runs
      - 618 router markers, 49 shorts in lvs
      - 112,267 cells in the top's rows after global route
      - top_route.rst
+   * - slice-route-11
+     - agg_slice
+     - GDS (RTL of 171d6aa; corner blockages, spread of the lifted cells, hold buffers after global route, grid via stack removed at the last marker); whole sign-off run slice-signoff-14, SIGNOFF OPEN on electrical
+     - +2.7 ps at SS
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0 (one router marker cleared by the ECO)
+     - 33,766 cells, 53.8% placed and 57.1% routed, 23.0 mW, IR drop 0.49%
+     - slice_route.rst
+   * - top-route-10
+     - rorqual_agg
+     - global route (whole-outline slice LEF, slice-route-10's routed views, HB4xp67 hold cells in the tree stage); detailed route not run
+     - -26.5 ps at SS on global routes (first global route)
+     - -0.1 ns
+     - -47.5 ps at FF on global routes (-3.0 ns)
+     - 0
+     - not run
+     - 105,303 cells in the top's rows after global route
+     - top_route.rst

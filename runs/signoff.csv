@@ -1,17 +1,17 @@
 name,figure,value
 agg_slice,bench_rows_per_kcycle,4934
-agg_slice,cell_area_um2,5716.56
+agg_slice,cell_area_um2,5722.88
 agg_slice,core_area_um2,15762.8
 agg_slice,die_area_um2,16866.2
 agg_slice,excepted_endpoints,0
 agg_slice,exceptions,2
-agg_slice,hold_slack_ns,-0.005017
+agg_slice,hold_slack_ns,0.004722
 agg_slice,period_ns,1
-agg_slice,power_mw,22.889
-agg_slice,setup_slack_ns,0.00458
+agg_slice,power_mw,22.9832
+agg_slice,setup_slack_ns,0.002728
 agg_slice,synth_cells,29991
-agg_slice,timed_endpoints,34377
-agg_slice,wire_length_um,340435
+agg_slice,timed_endpoints,34395
+agg_slice,wire_length_um,342177
 rorqual_agg,bench_rows_per_kcycle,4939
 rorqual_agg,cell_area_um2,14128.6
 rorqual_agg,core_area_um2,207756
