@@ -30,17 +30,14 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export TOP_SDC = $(TOP_ROOT)/constraints/rorqual_agg_flow.sdc
 export TOP_SLICE_LATENCY ?= 192
 export HOLD_SLACK_MARGIN = 15
-# The hold misses that repair_timing leaves (RSZ-0064) get HB4xp67 delay
-# cells in front of their pins where setup has more than 100 ps to spare,
-# after the tree stage's repair, after global route and in the ECO
-# (eco_hold_delay in flow/scripts/eco_route.tcl, eco_hold.tcl). The
-# repairs themselves may use the HB cells only for hold
-# (flow/scripts/hold_cells.tcl). BUFx2 cells, at about a third of the
-# delay, took 8,019 buffers after global route in top-route-9, which stood
-# at up to 97% of the rows over u_slice_3's pins, where its detailed route
-# left 618 markers. One HB4xp67 takes about 70 ps from setup at SS.
+# The tree stage's hold repair may use HB4xp67 delay cells
+# (flow/scripts/hold_cells.tcl), and the few misses that it leaves
+# (RSZ-0064) get HB4xp67 cells in front of their pins where setup has more
+# than 100 ps to spare (eco_hold_delay in flow/scripts/eco_route.tcl).
+# BUFx2 cells took 12,547 buffers in top-route-9's tree stage, HB4xp67
+# cells 8,641 in top-route-10's. After global route and in the ECO the
+# misses get BUFx2 cells (top_grt_post.tcl, top_eco.tcl).
 export TOP_HOLD_CELL = HB4xp67_ASAP7_75t_R
-export TOP_HOLD_STEP_COST = 70
 export TOP_HOLD_SETUP_RESERVE = 100
 export SETUP_SLACK_MARGIN = 0
 

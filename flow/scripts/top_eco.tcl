@@ -33,6 +33,6 @@ report_check_types -max_slew -max_capacitance -violators >> $report_file
 # Repair, route the changed nets again and extract
 set before [eco_repair $block 0]
 source [file join [file dirname [info script]] eco_hold.tcl]
-eco_hold_delay_within_setup $block eco_hold $::env(TOP_HOLD_CELL) $::env(HOLD_SLACK_MARGIN) \
-  $::env(TOP_HOLD_SETUP_RESERVE) 10 $::env(TOP_HOLD_STEP_COST)
+eco_hold_delay_within_setup $block eco_hold BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) \
+  $::env(TOP_HOLD_SETUP_RESERVE) 10 25
 eco_finish $block $before top $report_file 1
