@@ -28,7 +28,7 @@ README. The RTL is that of commit 171d6aa. The slice is slice-route-11,
 and its whole sign-off run slice-signoff-14 (`signoff run -j 3 --record`)
 says SIGNOFF OPEN, with only electrical (slew) open. The top is being laid
 out again as top-route-10 on the slice's whole-outline LEF, which every
-slice stage now gives alike; it has reached global route, and its detailed
+slice stage now gives alike; it has been routed globally, and its detailed
 route and sign-off have not run. The top's figures below are therefore
 those of top-route-9, the last routed top, whose `--only` sign-off runs
 (top-layout-4, top-power-4) are recorded in `runs/top_route.rst`; top-route-9
@@ -107,10 +107,11 @@ Work that is open:
 - The top's layout on the handed-off slice (top-route-10): its detailed
   route, final stage and whole sign-off run, with the function checks,
   gatesim, equiv, rtl, crossings and drc at the top, then the own checks
-  (flat timing, clock insertion and skew, scan flush) on it. The global
-  route was run a second time with the hold buffers spread out of the
-  crowded rows over `u_slice_3`'s pins; its result is in
-  `runs/top_route.rst`.
+  (flat timing, clock insertion and skew, scan flush) on it. Its global
+  route puts the hold buffers into the rows over `u_slice_3`'s pins at
+  85 to 96% of their area, the spot of top-route-9's 618 route markers;
+  moving them out of crowded bins stalled the incremental global route
+  (`runs/top_route.rst`), and a way to spread them is open.
 - The top's timing: -26.5 ps setup and -47.5 ps hold on the first global
   route of top-route-10. The ECO stage (`TOP_ECO=1`) has not run since it
   was changed.
